@@ -405,7 +405,7 @@ The node answers one request at a time. A request for the node that arrives whil
    * - 0x02
      - ECC_INJECT
      - read, write
-     - bits 1:0: 1 injects one bit error, 2 injects two, into the next entry written by the bank in bits 3:2. The injection flips bit 0, or bits 0 and 1, of the way that the write updates. The field reads back non-zero until the injection is done.
+     - bits 1:0: 1 injects one bit error, 2 injects two, into the next entry written by the bank in bits 3:2. The injection flips bit 0, or bits 0 and 1, of the way that the write updates. The field reads back zero once the bank has been armed, which takes a few cycles.
    * - 0x03
      - STATUS
      - read
