@@ -219,7 +219,7 @@ Encodings
      - 000
      - MemData
 
-The encodings follow the Compute Express Link Specification, Revision 2.0, section 3.3.5 (M2S Request) and sections 3.3.8 and 3.3.9 (S2M NDR and S2M DRS). LD-ID, TC and the spare bit of every M2S request are zero. The directory reads only Opcode, MetaField, MetaValue and Tag of an S2M header.
+The encodings follow the Compute Express Link Specification, Revision 2.0, in its CXL.mem message definitions (M2S Request, S2M No Data Response and S2M Data Response). LD-ID, TC and the spare bit of every M2S request are zero. The directory reads only Opcode, MetaField, MetaValue and Tag of an S2M header.
 
 Directory function
 ------------------

@@ -1,0 +1,3 @@
+project = "Johnstone-Dir"
+master_doc = "index"
+exclude_patterns = ["_build"]
