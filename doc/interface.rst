@@ -357,7 +357,7 @@ Errors
 
 A request whose line address bits 45:31 differ from the window base register gets status 8, and one with an unknown opcode status 9. Both have an empty snoop vector, touch no bank and are counted.
 
-A single-bit error in an entry is corrected and the corrected entry is written back. An entry with a double-bit error is freed. Both are counted.
+A single-bit error in an entry is corrected and the corrected entry is written back. An entry with a double-bit error is freed, so a request for its line is carried out as a miss. Both are counted.
 
 An S2M header whose Tag does not name a tracker entry that waits for that kind of header (DRS for a MemRd, NDR for a MemInv), or whose Tag is 32 or above, is dropped and counted. Headers that arrive while the core domain is in reset are ignored and not counted.
 

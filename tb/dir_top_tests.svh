@@ -1,0 +1,903 @@
+// throughput workload
+task automatic test_workload();
+  int unsigned window_cycles;
+  int unsigned accepted_before;
+  int unsigned m2s_before;
+  int unsigned per_kcycle;
+
+  device_latency_min = 8;
+  device_latency_max = 20;
+  traffic_sets = 64;
+  traffic_tags = 2;
+  warm_pool();
+
+  traffic_own_percent = 15;
+  traffic_evict_percent = 5;
+  traffic_cold_percent = 2;
+  run_traffic(600);
+
+  window_cycles = 4000;
+  accepted_before = accepted_count;
+  m2s_before = m2s_count;
+  run_traffic(window_cycles);
+  per_kcycle = (accepted_count - accepted_before) * 1000 / window_cycles;
+  note($sformatf("steady state: %0d requests accepted in %0d cycles, %0d M2S requests",
+                 accepted_count - accepted_before, window_cycles, m2s_count - m2s_before));
+  $display("FIGURE host_req_per_kcycle %0d", per_kcycle);
+  if (per_kcycle < 1000) begin
+    fail($sformatf("%0d requests per thousand cycles, the specification requires 1000", per_kcycle));
+  end
+
+  run_traffic(400);
+endtask
+
+// latency and outcome tables
+task automatic test_latency();
+  line_t       line;
+  logic [63:0] accept;
+  int          latency [2];
+  bit          measured [2];
+  int          parity;
+  int          record;
+
+  device_latency_min = 10;
+  device_latency_max = 10;
+
+  section("R13: miss latency on even and odd cycles");
+  measured[0] = 1'b0;
+  measured[1] = 1'b0;
+  for (int attempt = 0; attempt < 6 && !(measured[0] && measured[1]); attempt++) begin
+    line = make_line(attempt % BANKS, 3 + attempt, 40 + attempt);
+    wait_cycles(20);
+    if (measured[core_cycle[0] ^ 1'b1]) begin
+      step();
+    end
+    queue_request(HA_RD_SHARED, 1, line, 1'b1, RSP_DEVICE, '0, core_cycle);
+    wait_answered();
+    accept = last_response_request.accept_cycle;
+    parity = accept[0];
+    record = -1;
+    foreach (m2s_log[i]) begin
+      if (m2s_log[i].line == line && record < 0) begin
+        record = i;
+      end
+    end
+    if (record < 0) begin
+      fail($sformatf("no MemRd for the miss of line %h", line));
+      continue;
+    end
+    latency[parity] = int'(m2s_log[record].cycle - accept);
+    measured[parity] = 1'b1;
+    note($sformatf("miss accepted on cycle %0d (parity %0d), MemRd after %0d register stages",
+                   accept, parity, latency[parity]));
+
+    // hit latency on the filled line, once the fill has been written
+    wait_cycles(30);
+    access(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
+    if (last_response_latency != 9) begin
+      fail($sformatf("hit response after %0d edges, the specification gives 9 (valid after the eighth)",
+                     last_response_latency));
+    end
+  end
+  if (!(measured[0] && measured[1])) begin
+    fail("the miss latency was not measured on both cycle parities");
+  end else begin
+    $display("FIGURE m2s_latency_cycles %0d", latency[0] > latency[1] ? latency[0] : latency[1]);
+    if (latency[0] != latency[1]) begin
+      fail($sformatf("miss latency %0d on even cycles and %0d on odd ones", latency[0], latency[1]));
+    end
+    if (latency[0] > 12 || latency[1] > 12) begin
+      fail("miss latency above the specification's 12 register stages");
+    end
+  end
+
+  section("hit table");
+  line = make_line(1, 20, 1);
+  access(HA_RD_SHARED, 4, line, RSP_DEVICE, '0);
+  access(HA_RD_SHARED, 5, line, RSP_DIRECTORY, '0);
+  access(HA_RD_OWN, 6, line, RSP_DIRECTORY, bit_of(4) | bit_of(5));
+  access(HA_RD_SHARED, 6, line, RSP_DIRECTORY, '0);
+  access(HA_RD_SHARED, 7, line, RSP_DIRECTORY, bit_of(6));
+  access(HA_RD_OWN, 8, line, RSP_DIRECTORY, bit_of(6) | bit_of(7));
+  access(HA_RD_OWN, 8, line, RSP_DIRECTORY, '0);
+  access(HA_RD_SHARED, 9, line, RSP_DIRECTORY, bit_of(8));
+  access(HA_EVICT, 8, line, RSP_DIRECTORY, '0);
+  access(HA_RD_OWN, 10, line, RSP_DIRECTORY, bit_of(9));
+  access(HA_EVICT, 10, line, RSP_DIRECTORY, '0);
+  access(HA_RD_SHARED, 11, line, RSP_DEVICE, all_but(11));
+  if (count_m2s(M2S_MEM_INV, line) != 0 || count_m2s(M2S_MEM_RD, line) != 2) begin
+    fail($sformatf("line %h: %0d MemRd and %0d MemInv, expected 2 and none", line,
+                   count_m2s(M2S_MEM_RD, line), count_m2s(M2S_MEM_INV, line)));
+  end
+  access(HA_RD_OWN, 12, line, RSP_DIRECTORY, all_but(12));
+
+  // evictions of a line that is not held
+  line = make_line(2, 21, 1);
+  access(HA_EVICT, 3, line, RSP_DIRECTORY, '0);
+  if (count_m2s(M2S_MEM_RD, line) + count_m2s(M2S_MEM_INV, line) != 0) begin
+    fail("an eviction of a line that is not held reached the device");
+  end
+
+  section("miss table");
+  line = make_line(3, 22, 1);
+  device_meta[line] = META_SHARED;
+  host_grant(line, 1, 1'b0);
+  access(HA_RD_SHARED, 2, line, RSP_DEVICE, '0);
+  access(HA_RD_OWN, 3, line, RSP_DIRECTORY, all_but(3));
+
+  line = make_line(0, 23, 1);
+  device_meta[line] = META_ANY;
+  host_grant(line, 1, 1'b1);
+  access(HA_RD_SHARED, 2, line, RSP_DEVICE, all_but(2));
+  access(HA_RD_SHARED, 3, line, RSP_DIRECTORY, '0);
+
+  line = make_line(1, 24, 1);
+  access(HA_RD_OWN, 2, line, RSP_DEVICE, '0);
+  access(HA_RD_SHARED, 3, line, RSP_DIRECTORY, bit_of(2));
+
+  line = make_line(2, 25, 1);
+  device_meta[line] = META_SHARED;
+  host_grant(line, 1, 1'b0);
+  access(HA_RD_OWN, 2, line, RSP_DEVICE, all_but(2));
+
+  line = make_line(3, 26, 1);
+  device_meta[line] = META_ANY;
+  host_grant(line, 1, 1'b1);
+  access(HA_RD_OWN, 2, line, RSP_DEVICE, all_but(2));
+
+  // a MetaField other than Meta0-State, and the reserved MetaValue, read as Any
+  line = make_line(0, 27, 1);
+  drs_override[line] = {META_FIELD_NO_OP, META_INVALID};
+  access(HA_RD_OWN, 2, line, RSP_DEVICE, all_but(2));
+  line = make_line(1, 27, 1);
+  drs_override[line] = {META_FIELD_STATE, 2'b01};
+  access(HA_RD_SHARED, 2, line, RSP_DEVICE, all_but(2));
+  access(HA_RD_OWN, 3, line, RSP_DIRECTORY, all_but(3));
+endtask
+
+// memory test over the ring
+task automatic run_mbist(bit restart, output int unsigned cycles, output logic [31:0] counted);
+  logic [63:0] start;
+  logic [31:0] status;
+  logic [31:0] done;
+  logic [31:0] passed;
+  logic [31:0] previous;
+  int unsigned accepted_before;
+  int          polls;
+  start = core_cycle;
+  write_register(REG_BIST_CONTROL, 32'd1);
+  polls = 0;
+  status = '0;
+  previous = '0;
+  accepted_before = accepted_count;
+  while (status[2:0] != 3'd4 && polls < 400) begin
+    read_register(REG_BIST_STATUS, status);
+    polls++;
+    if (status[2:0] == 3'd0 || status[2:0] > 3'd4 || status[2:0] < previous[2:0]) begin
+      fail($sformatf("BIST_STATUS went from %h to %h", previous, status));
+    end
+    if (previous[2:0] == 3'd2 && status[2:0] == 3'd2 && accepted_count != accepted_before) begin
+      fail("a host request was accepted while the memory test ran");
+    end
+    if (restart && status[2:0] == 3'd2 && previous[2:0] != 3'd2) begin
+      write_register(REG_BIST_CONTROL, 32'd1);
+    end
+    previous = status;
+    accepted_before = accepted_count;
+  end
+  if (status[2:0] != 3'd4) begin
+    fail($sformatf("BIST_STATUS still %h after %0d reads", status, polls));
+  end
+  while (!ha_req_ready) begin
+    step();
+  end
+  cycles = int'(core_cycle - start);
+  read_register(REG_BIST_DONE, done);
+  read_register(REG_BIST_PASS, passed);
+  read_register(REG_BIST_CYCLES, counted);
+  for (int i = 0; i < MBIST_SRAMS; i++) begin
+    string where;
+    string result;
+    if (i < 16) begin
+      where = $sformatf("bank %0d SRAM %0d", i / 4, i % 4);
+    end else if (i == MBIST_PAYLOAD) begin
+      where = "tracker payload SRAM";
+    end else begin
+      where = "tracker eviction queue SRAM";
+    end
+    result = !done[i] ? "not done" : passed[i] ? "pass" : "fail";
+    note($sformatf("MBIST status bit %0d, %s: %s", i, where, result));
+  end
+  if (done[17:0] != '1 || passed[17:0] != '1 || !status[4]) begin
+    fail($sformatf("memory test: BIST_DONE %h, BIST_PASS %h, BIST_STATUS %h", done, passed, status));
+  end
+  note($sformatf("memory test: %0d core cycles from the ring write to ha_req_ready, BIST_CYCLES %0d",
+                 cycles, counted));
+  if (counted == 0 || counted > cycles) begin
+    fail($sformatf("BIST_CYCLES %0d against %0d cycles seen by the bench", counted, cycles));
+  end
+  installed.delete();
+endtask
+
+task automatic test_mbist();
+  int unsigned cycles;
+  logic [31:0] counted;
+  logic [31:0] idle_counted;
+  logic [31:0] errors;
+  line_t       line;
+
+  section("memory test, idle");
+  run_mbist(1'b0, cycles, idle_counted);
+  $display("FIGURE mbist_cycles %0d", cycles);
+  if (cycles > 30000) begin
+    fail("memory test above the specification's 30000 core cycles");
+  end
+
+  // the directory is usable after the clear
+  line = make_line(0, 7, 7);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  access(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
+
+  section("R5: memory test started during traffic");
+  plain_request(4'hc, 3, line);
+  wait_answered();
+  read_register(REG_REQUEST_ERRORS, errors);
+  device_latency_min = 6;
+  device_latency_max = 40;
+  traffic_sets = 16;
+  traffic_tags = 10;
+  traffic_cold_percent = 3;
+  request_gap_percent = 20;
+  fork
+    run_traffic(3000);
+    begin
+      wait_cycles(600);
+      run_mbist(1'b1, cycles, counted);
+      if (counted > idle_counted + idle_counted / 4) begin
+        fail($sformatf("BIST_CYCLES %0d under traffic against %0d idle: a start while running was not ignored",
+                       counted, idle_counted));
+      end
+    end
+  join
+  request_gap_percent = 0;
+  wait_quiet();
+  check_register(REG_REQUEST_ERRORS, 32'hffff, errors);
+endtask
+
+// colliding requests
+task automatic test_collide();
+  line_t       line;
+  line_t       victim [BANKS];
+  line_t       fresh [BANKS];
+  logic [63:0] start;
+  int unsigned responses;
+
+  device_latency_min = 6;
+  device_latency_max = 6;
+
+  section("R1: second request swept over the DRS return");
+  for (int offset = -7; offset <= 7; offset++) begin
+    line = make_line(0, 60 + offset + 7, 400);
+    hold_line[line] = 1'b1;
+    expect_request(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+    wait_m2s(M2S_MEM_RD, line);
+    wait_cycles(12);
+    start = core_cycle + 4;
+    fork
+      begin
+        wait_until_cycle(start + 7);
+        hold_line.delete(line);
+      end
+      begin
+        wait_until_cycle(start + 64'(7 + offset));
+        expect_request(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
+      end
+    join
+    wait_answered();
+    access(HA_RD_OWN, 3, line, RSP_DIRECTORY, bit_of(1) | bit_of(2));
+    if (count_m2s(M2S_MEM_RD, line) != 1) begin
+      fail($sformatf("offset %0d: %0d MemRd for line %h", offset, count_m2s(M2S_MEM_RD, line), line));
+    end
+  end
+
+  section("R2: three misses to one set while the first is outstanding");
+  fill_set(0, 10, 100, DIRECTORY_WAYS, 1);
+  line = make_line(0, 10, 200);
+  hold_line[line] = 1'b1;
+  expect_request(HA_RD_OWN, 2, line, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_RD, line);
+  for (int i = 1; i <= 6; i++) begin
+    access(HA_RD_SHARED, 3, make_line(0, 10, 100 + i), RSP_DIRECTORY, '0);
+  end
+  access(HA_RD_SHARED, 4, make_line(0, 10, 201), RSP_DEVICE, '0);
+  expect_request(HA_RD_OWN, 5, line, RSP_DEVICE, all_but(5));
+  wait_cycles(40);
+  if (count_m2s(M2S_MEM_RD, line) != 1) begin
+    fail("a second MemRd left while the first was outstanding");
+  end
+  hold_line.delete(line);
+  wait_answered();
+  access(HA_RD_OWN, 6, line, RSP_DIRECTORY, bit_of(5));
+  if (count_m2s(M2S_MEM_INV, make_line(0, 10, 100)) != 1 || count_m2s(M2S_MEM_INV, make_line(0, 10, 101)) != 1 ||
+      count_m2s(M2S_MEM_INV, line) != 1 || last_inv_meta(line) != META_ANY ||
+      count_m2s(M2S_MEM_RD, line) != 2) begin
+    fail($sformatf("set of line %h: %0d MemRd and %0d MemInv (meta %b) of it, ways 0 and 1 written %0d and %0d times",
+                   line, count_m2s(M2S_MEM_RD, line), count_m2s(M2S_MEM_INV, line), last_inv_meta(line),
+                   count_m2s(M2S_MEM_INV, make_line(0, 10, 100)), count_m2s(M2S_MEM_INV, make_line(0, 10, 101))));
+  end
+
+  section("R8: DRS burst with response credits withheld");
+  rsp_credit_mode = CREDIT_HOLD;
+  for (int i = 0; i < HA_RSP_CREDITS; i++) begin
+    expect_request(HA_EVICT, 9, make_line(2 + i % 2, 200 + i, 9), RSP_DIRECTORY, '0);
+  end
+  wait_answered();
+  device_hold_all = 1'b1;
+  for (int i = 0; i < 4; i++) begin
+    expect_request(HA_RD_SHARED, 1, make_line(1, 20 + i, 300), RSP_DEVICE, '0);
+  end
+  for (int i = 0; i < 4; i++) begin
+    wait_m2s(M2S_MEM_RD, make_line(1, 20 + i, 300));
+  end
+  responses = response_count;
+  device_hold_all = 1'b0;
+  wait_cycles(20);
+  expect_request(HA_RD_OWN, 7, make_line(1, 23, 300), RSP_DIRECTORY, bit_of(1));
+  expect_request(HA_RD_SHARED, 8, make_line(1, 20, 300), RSP_DIRECTORY, '0);
+  wait_cycles(60);
+  if (response_count != responses) begin
+    fail("responses left with no response credit");
+  end
+  rsp_credit_mode = CREDIT_PROMPT;
+  wait_answered();
+
+  section("R9: four banks missing together");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    fill_set(bank, 30, 600, DIRECTORY_WAYS, 1);
+    victim[bank] = make_line(bank, 30, 600);
+    fresh[bank] = make_line(bank, 30, 700);
+  end
+  for (int bank = 0; bank < BANKS; bank++) begin
+    expect_request(HA_RD_SHARED, 2, fresh[bank], RSP_DEVICE, '0);
+  end
+  wait_answered();
+  for (int bank = 0; bank < BANKS; bank++) begin
+    if (count_m2s(M2S_MEM_INV, victim[bank]) != 1 || last_inv_meta(victim[bank]) != META_SHARED ||
+        count_m2s(M2S_MEM_RD, fresh[bank]) != 1) begin
+      fail($sformatf("bank %0d: victim written %0d times (meta %b), %0d MemRd", bank,
+                     count_m2s(M2S_MEM_INV, victim[bank]), last_inv_meta(victim[bank]),
+                     count_m2s(M2S_MEM_RD, fresh[bank])));
+    end
+  end
+
+  section("case 1: eviction notice that finds P");
+  for (int delay = 0; delay < 8; delay += 2) begin
+    line = make_line(2, 40 + delay, 300);
+    device_meta[line] = META_SHARED;
+    host_grant(line, 3, 1'b0);
+    hold_line[line] = 1'b1;
+    expect_request(HA_RD_SHARED, 4, line, RSP_DEVICE, '0);
+    wait_m2s(M2S_MEM_RD, line);
+    access(HA_EVICT, 3, line, RSP_DIRECTORY, '0);
+    responses = response_count;
+    hold_line.delete(line);
+    wait_response_count(responses + 1);
+    wait_cycles(delay);
+    access(HA_RD_SHARED, 3, line, RSP_DIRECTORY, '0);
+    access(HA_RD_OWN, 5, line, RSP_DIRECTORY, all_but(5));
+  end
+
+  section("case 2: held hit response ahead of a device response");
+  held_hit_ahead(50, 3);
+  held_hit_ahead(51, 2);
+endtask
+
+// hit response held behind a later miss
+task automatic held_hit_ahead(int set, int last_bank);
+  line_t       line;
+  line_t       first;
+  line_t       second;
+  int unsigned responses;
+
+  line = make_line(3, set, 800);
+  first = make_line(3, set, 820);
+  second = make_line(3, set, 821);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  fill_set(3, set, 801, DIRECTORY_WAYS - 1, 2);
+
+  // hits leave way 6 the only one with its not-recently-used bit set
+  access(HA_RD_SHARED, 1, line, RSP_DIRECTORY, '0);
+  for (int i = 1; i <= 5; i++) begin
+    access(HA_RD_SHARED, 2, make_line(3, set, 800 + i), RSP_DIRECTORY, '0);
+  end
+
+  // the last response before the credits run out comes from last_bank, which sets the merge's next turn
+  rsp_credit_mode = CREDIT_HOLD;
+  for (int i = 0; i < HA_RSP_CREDITS; i++) begin
+    expect_request(HA_EVICT, 9, make_line(i < HA_RSP_CREDITS - 1 ? i % 3 : last_bank, 210 + i, set),
+                   RSP_DIRECTORY, '0);
+    wait_answered();
+  end
+  responses = response_count;
+  hold_line[first] = 1'b1;
+  hold_line[second] = 1'b1;
+  expect_request(HA_RD_OWN, 3, line, RSP_DIRECTORY, bit_of(1));
+  expect_request(HA_RD_SHARED, 4, first, RSP_DEVICE, '0);
+  expect_request(HA_RD_SHARED, 4, second, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_INV, line);
+  expect_request(HA_RD_OWN, 5, line, RSP_DEVICE, all_but(5));
+  wait_m2s(M2S_MEM_RD, line, 2);
+  wait_cycles(40);
+  if (response_count != responses) begin
+    fail("responses left with no response credit");
+  end
+
+  // the device response for the line is the only one waiting in the tracker
+  rsp_credit_mode = CREDIT_PROMPT;
+  wait_response_count(responses + 2);
+  hold_line.delete(first);
+  hold_line.delete(second);
+  wait_answered();
+  if (last_inv_meta(line) != META_ANY || count_m2s(M2S_MEM_INV, make_line(3, set, 806)) != 1) begin
+    fail($sformatf("line %h held in E was written with meta %b, way 6 written %0d times", line,
+                   last_inv_meta(line), count_m2s(M2S_MEM_INV, make_line(3, set, 806))));
+  end
+endtask
+
+// tracker full
+task automatic test_tracker_full();
+  line_t       line;
+  int unsigned issued;
+
+  device_latency_min = 4;
+  device_latency_max = 10;
+  for (int bank = 0; bank < BANKS; bank++) begin
+    fill_set(bank, 80, 900, DIRECTORY_WAYS, 1);
+  end
+
+  device_hold_all = 1'b1;
+  line = make_line(0, 80, 500);
+  expect_request(HA_RD_SHARED, 2, line, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_RD, line);
+  expect_request(HA_RD_OWN, 3, line, RSP_DEVICE, all_but(3));
+  wait_cycles(20);
+  for (int i = 1; i <= 6; i++) begin
+    access(HA_RD_SHARED, 4, make_line(0, 80, 900 + i), RSP_DIRECTORY, '0);
+  end
+
+  section("R3, R6: tracker full");
+  expect_request(HA_RD_SHARED, 5, make_line(0, 80, 501), RSP_DEVICE, '0);
+  expect_request(HA_RD_SHARED, 5, make_line(0, 80, 502), RSP_DEVICE, '0);
+  expect_request(HA_RD_SHARED, 5, make_line(0, 80, 503), RSP_DEVICE, '0);
+  for (int i = 0; i < 6; i++) begin
+    for (int bank = 1; bank < BANKS; bank++) begin
+      expect_request(HA_RD_SHARED, 6, make_line(bank, 80, 510 + i), RSP_DEVICE, '0);
+    end
+  end
+  wait_cycles(300);
+  issued = m2s_count;
+  note($sformatf("tracker held: %0d M2S requests outstanding, %0d requests waiting",
+                 m2s_outstanding, pending.size()));
+  wait_cycles(100);
+  if (m2s_count != issued) begin
+    fail("M2S requests still leaving after the tracker should have filled");
+  end
+  device_hold_all = 1'b0;
+  wait_answered();
+  if (count_m2s(M2S_MEM_RD, line) != 2 || count_m2s(M2S_MEM_INV, line) != 1 ||
+      last_inv_meta(line) != META_SHARED) begin
+    fail($sformatf("line %h: %0d MemRd and %0d MemInv (meta %b), expected 2, 1 and Shared", line,
+                   count_m2s(M2S_MEM_RD, line), count_m2s(M2S_MEM_INV, line), last_inv_meta(line)));
+  end
+
+  section("R6: misses under M2S credit starvation");
+  m2s_credit_mode = CREDIT_RANDOM;
+  m2s_credit_percent = 10;
+  device_latency_max = 80;
+  for (int i = 0; i < 40; i++) begin
+    plain_request(HA_RD_OWN, i % CLUSTERS, make_line(i % BANKS, 81 + (i / 4) % 3, 520 + i));
+  end
+  wait_answered();
+  m2s_credit_mode = CREDIT_PROMPT;
+endtask
+
+// credit starvation and back-pressure
+task automatic test_backpressure();
+  device_latency_min = 1;
+  device_latency_max = 40;
+  traffic_sets = 4;
+  traffic_tags = 12;
+  traffic_own_percent = 30;
+  traffic_evict_percent = 20;
+  traffic_cold_percent = 0;
+  traffic_queue_depth = 6;
+
+  section("R6, R7: random gaps and credit returns");
+  request_gap_percent = 30;
+  rsp_credit_mode = CREDIT_RANDOM;
+  rsp_credit_percent = 30;
+  m2s_credit_mode = CREDIT_RANDOM;
+  m2s_credit_percent = 30;
+  run_traffic(3000);
+
+  section("R7: response credits withheld");
+  request_gap_percent = 0;
+  m2s_credit_mode = CREDIT_PROMPT;
+  for (int i = 0; i < 6; i++) begin
+    rsp_credit_mode = CREDIT_HOLD;
+    run_traffic(250);
+    rsp_credit_mode = CREDIT_PROMPT;
+    run_traffic(150);
+  end
+
+  section("M2S credits withheld");
+  for (int i = 0; i < 6; i++) begin
+    m2s_credit_mode = CREDIT_HOLD;
+    run_traffic(250);
+    m2s_credit_mode = CREDIT_PROMPT;
+    run_traffic(150);
+  end
+
+  section("device stalls");
+  for (int i = 0; i < 6; i++) begin
+    device_hold_all = 1'b1;
+    run_traffic(200);
+    device_hold_all = 1'b0;
+    run_traffic(150);
+  end
+
+  section("all back-pressure at once");
+  request_gap_percent = 40;
+  rsp_credit_mode = CREDIT_RANDOM;
+  rsp_credit_percent = 20;
+  m2s_credit_mode = CREDIT_RANDOM;
+  m2s_credit_percent = 20;
+  device_latency_max = 100;
+  run_traffic(3000);
+  rsp_credit_mode = CREDIT_PROMPT;
+  m2s_credit_mode = CREDIT_PROMPT;
+  request_gap_percent = 0;
+endtask
+
+// injected entry errors
+task automatic arm_injection(int bank, int bits);
+  logic [31:0] value;
+  int          polls;
+  write_register(REG_ECC_INJECT, (bank << 2) | bits);
+  polls = 0;
+  value = 32'd3;
+  while (value[1:0] != 0 && polls < 20) begin
+    read_register(REG_ECC_INJECT, value);
+    polls++;
+  end
+  if (value[1:0] != 0) begin
+    fail($sformatf("ECC_INJECT still %h after %0d reads", value, polls));
+  end
+endtask
+
+task automatic test_ecc();
+  line_t line;
+  line_t lines [BANKS];
+
+  device_latency_min = 6;
+  device_latency_max = 6;
+
+  section("single-bit error");
+  line = make_line(1, 90, 600);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  arm_injection(1, 1);
+  access(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
+  access(HA_RD_OWN, 3, line, RSP_DIRECTORY, bit_of(1) | bit_of(2));
+  access(HA_RD_SHARED, 6, line, RSP_DIRECTORY, bit_of(3));
+  check_register(REG_ECC_CORRECTED, 32'hffff, 1);
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
+
+  section("double-bit error");
+  arm_injection(1, 2);
+  access(HA_RD_SHARED, 4, line, RSP_DIRECTORY, '0);
+  access(HA_RD_OWN, 5, line, RSP_DEVICE, all_but(5));
+  if (count_m2s(M2S_MEM_INV, line) != 0 || count_m2s(M2S_MEM_RD, line) != 2) begin
+    fail($sformatf("freed line %h: %0d MemRd and %0d MemInv, expected 2 and none", line,
+                   count_m2s(M2S_MEM_RD, line), count_m2s(M2S_MEM_INV, line)));
+  end
+  check_register(REG_ECC_CORRECTED, 32'hffff, 1);
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 1);
+  write_register(REG_ECC_CORRECTED, 0);
+  write_register(REG_ECC_UNCORRECTABLE, 0);
+  check_register(REG_ECC_CORRECTED, 32'hffff, 0);
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
+
+  section("single-bit errors in every bank");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    lines[bank] = make_line(bank, 91, 610);
+    access(HA_RD_SHARED, 1, lines[bank], RSP_DEVICE, '0);
+  end
+  for (int bank = 0; bank < BANKS; bank++) begin
+    arm_injection(bank, 1);
+    access(HA_RD_SHARED, 2, lines[bank], RSP_DIRECTORY, '0);
+  end
+  for (int bank = 0; bank < BANKS; bank++) begin
+    expect_request(HA_RD_OWN, 3, lines[bank], RSP_DIRECTORY, bit_of(1) | bit_of(2));
+  end
+  wait_answered();
+  check_register(REG_ECC_CORRECTED, 32'hffff, 4);
+
+  section("single-bit errors in two banks in one cycle");
+  write_register(REG_ECC_CORRECTED, 0);
+  lines[0] = make_line(0, 92, 620);
+  lines[1] = make_line(1, 92, 620);
+  line = make_line(0, 93, 620);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  for (int bank = 0; bank < 2; bank++) begin
+    access(HA_RD_SHARED, 1, lines[bank], RSP_DEVICE, '0);
+    arm_injection(bank, 1);
+    access(HA_RD_SHARED, 2, lines[bank], RSP_DIRECTORY, '0);
+  end
+
+  // bank 0 spaces its two reads by two cycles, so both banks decode in the same cycle
+  expect_request(HA_RD_SHARED, 1, line, RSP_DIRECTORY, '0);
+  expect_request(HA_RD_OWN, 3, lines[0], RSP_DIRECTORY, bit_of(1) | bit_of(2));
+  expect_request(HA_RD_OWN, 3, lines[1], RSP_DIRECTORY, bit_of(1) | bit_of(2));
+  wait_answered();
+  check_register(REG_ECC_CORRECTED, 32'hffff, 2);
+
+  section("double-bit errors in every bank");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    arm_injection(bank, 2);
+    access(HA_RD_SHARED, 4, lines[bank], RSP_DIRECTORY, bit_of(3));
+  end
+  for (int bank = 0; bank < BANKS; bank++) begin
+    expect_request(HA_RD_SHARED, 5, lines[bank], RSP_DEVICE, all_but(5));
+  end
+  wait_answered();
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 4);
+  check_register(REG_ECC_CORRECTED, 32'hffff, 2);
+endtask
+
+// resets alone in mid-traffic
+task automatic test_reset();
+  line_t       line;
+  line_t       fresh;
+  logic [31:0] value;
+  logic [1:0]  status;
+  int unsigned responses;
+  int unsigned issued;
+  int          old_tag;
+  int          new_tag;
+  logic [63:0] window_start;
+  int unsigned accepted_before;
+
+  device_latency_min = 4;
+  device_latency_max = 30;
+
+  section("case 3: credits after a core reset");
+  wait_quiet();
+  core_reset(20);
+  wait_ready();
+  extra_rsp_credits = 3;
+  extra_m2s_credits = 3;
+  wait_cycles(10);
+  rsp_credit_mode = CREDIT_HOLD;
+  responses = response_count;
+  for (int i = 0; i < 20; i++) begin
+    expect_request(HA_EVICT, 1, make_line(i % BANKS, 100 + i, 5), RSP_DIRECTORY, '0);
+  end
+  wait_cycles(120);
+  if (response_count - responses != HA_RSP_CREDITS) begin
+    fail($sformatf("%0d responses with credits withheld after reset, expected %0d",
+                   response_count - responses, HA_RSP_CREDITS));
+  end
+  rsp_credit_mode = CREDIT_PROMPT;
+  wait_answered();
+
+  m2s_credit_mode = CREDIT_HOLD;
+  issued = m2s_count;
+  for (int i = 0; i < 24; i++) begin
+    plain_request(HA_RD_SHARED, 2, make_line(i % BANKS, 110 + i, 5));
+  end
+  wait_cycles(200);
+  if (m2s_count - issued != M2S_CREDITS) begin
+    fail($sformatf("%0d M2S requests with credits withheld after reset, expected %0d",
+                   m2s_count - issued, M2S_CREDITS));
+  end
+  m2s_credit_mode = CREDIT_PROMPT;
+  wait_quiet();
+
+  section("R4, case 4: P entry and MemRd across a core reset");
+  core_reset(10);
+  wait_ready();
+  line = make_line(0, 140, 5);
+  hold_line[line] = 1'b1;
+  expect_request(HA_RD_SHARED, 3, line, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_RD, line);
+  old_tag = tag_of_line(line);
+  traffic_sets = 8;
+  traffic_set_base = 160;
+  traffic_tags = 10;
+  traffic_cold_percent = 0;
+  run_traffic(300);
+  core_reset(30);
+  request_queue.delete();
+  pair_busy.delete();
+  expect_request(HA_RD_OWN, 4, line, RSP_DEVICE, all_but(4));
+  hold_line.delete(line);
+  wait_answered();
+  if (last_response_request.accept_cycle != first_ready_cycle) begin
+    fail($sformatf("the first request after reset was accepted at cycle %0d, ready rose at %0d",
+                   last_response_request.accept_cycle, first_ready_cycle));
+  end
+  new_tag = tag_of_line(line);
+  note($sformatf("MemRd tag %0d before the reset, %0d after", old_tag, new_tag));
+  fresh = make_line(1, 141, 5);
+  expect_request(HA_RD_SHARED, 4, fresh, RSP_DEVICE, '0);
+  wait_answered();
+  check_register(REG_S2M_DROPPED, 32'hffff, 0);
+
+  section("core reset in mid-traffic");
+  for (int i = 0; i < 3; i++) begin
+    traffic_cold_percent = 5;
+    run_traffic(200 + 97 * i);
+    core_reset(5 + 7 * i);
+    request_queue.delete();
+    pair_busy.delete();
+    wait_ready();
+    run_traffic(200);
+    wait_quiet();
+  end
+
+  section("ring request across a core reset");
+  fork
+    begin
+      read_register(REG_ID, value);
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID read across a core reset returned %h", value));
+      end
+    end
+    begin
+      repeat (3) @(posedge ring_clk);
+      core_reset(10);
+    end
+  join
+  wait_ready();
+
+  section("ring reset in mid-traffic");
+  plain_request(4'hf, 6, make_line(2, 3, 3));
+  plain_request(4'h0, 6, make_line(3, 3, 3));
+  wait_answered();
+  traffic_sets = 16;
+  traffic_set_base = 40;
+  traffic_tags = 2;
+  traffic_cold_percent = 0;
+  traffic_evict_percent = 0;
+  warm_pool();
+  fork
+    run_traffic(1500);
+    begin
+      wait_cycles(300);
+      window_start = core_cycle;
+      accepted_before = accepted_count;
+      fork
+        ring.access(RING_READ, REG_STATUS, '0, status, value);
+        begin
+          repeat (2) @(posedge ring_clk);
+          ring_reset(6);
+        end
+      join
+
+      // the read in progress is either answered or abandoned
+      if (status != RING_OK && status != ring.NO_ANSWER) begin
+        fail($sformatf("register read across the ring reset answered with status %0d", status));
+      end
+      for (int i = 0; i < 8; i++) begin
+        ring.send(ring.make_packet(2, RING_READ, RING_OK, 8'h40 + i, 32'h1234_0000 + i), ring.PASS);
+      end
+      read_register(REG_ID, value);
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID read after the ring reset returned %h", value));
+      end
+      check_register(REG_REQUEST_ERRORS, 32'hffff, 2);
+
+      // warm hits alone, so the core should take a request in every cycle
+      if (accepted_count - accepted_before + 2 < core_cycle - window_start) begin
+        fail($sformatf("%0d requests accepted in the %0d cycles around the ring reset",
+                       accepted_count - accepted_before, core_cycle - window_start));
+      end
+    end
+  join
+  wait_quiet();
+endtask
+
+// malformed inputs and the ring node
+task automatic test_errors();
+  line_t       line;
+  line_t       victim;
+  logic [31:0] value;
+  logic [1:0]  status;
+  int          tag;
+
+  device_latency_min = 6;
+  device_latency_max = 6;
+
+  section("case 5: ring node");
+  check_register(REG_ID, '1, ID_VALUE);
+  ring.access(RING_READ, 8'h55, '0, status, value);
+  if (status != RING_BAD_ADDRESS) begin
+    fail($sformatf("read of register 55 answered with status %0d", status));
+  end
+  ring.send(ring.make_packet(1, RING_READ, RING_OK, REG_ID, 32'h0), ring.PASS);
+  ring.send(ring.make_packet(5, RING_WRITE, RING_OK, REG_WINDOW_BASE, 32'h7), ring.PASS);
+  ring.send(ring.make_packet(0, RING_RESPONSE, RING_OK, REG_STATUS, 32'h5a5a_0001), ring.PASS);
+  ring.send(ring.make_packet(3, RING_RESPONSE, RING_BUSY, REG_ID, 32'h5a5a_0002), ring.PASS);
+  ring.send(ring.make_packet(0, 2'd3, RING_OK, REG_ID, 32'h5a5a_0003), ring.PASS);
+  ring.send(ring.make_packet(7, 2'd3, RING_OK, REG_ID, 32'h5a5a_0004), ring.PASS);
+  ring.drain();
+  fork
+    ring.access(RING_READ, REG_ID, '0, status, value);
+    begin
+      @(posedge ring_clk);
+      ring.send(ring.make_packet(0, RING_READ, RING_OK, REG_STATUS, '0), ring.BUSY);
+      ring.send(ring.make_packet(0, RING_WRITE, RING_OK, REG_WINDOW_BASE, 32'h3), ring.BUSY);
+    end
+  join
+  if (status != RING_OK || value != ID_VALUE) begin
+    fail($sformatf("ID read beside busy answers returned status %0d value %h", status, value));
+  end
+  ring.drain();
+  if (ring.busy_answers != 2) begin
+    fail($sformatf("%0d busy answers, expected 2", ring.busy_answers));
+  end
+  check_register(REG_WINDOW_BASE, '1, 0);
+
+  section("S2M headers that name no waiting entry");
+  s2m_inject.push_back({1'b1, DRS_MEM_DATA, META_FIELD_STATE, META_ANY, 16'd40, 9'd0});
+  s2m_inject.push_back({1'b0, NDR_CMP, META_FIELD_STATE, META_ANY, 16'd45, 9'd0});
+  s2m_inject.push_back({1'b1, DRS_MEM_DATA, META_FIELD_STATE, META_ANY, 16'd7, 9'd0});
+  wait_device_idle();
+  wait_cycles(10);
+  line = make_line(2, 70, 5);
+  hold_line[line] = 1'b1;
+  expect_request(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_RD, line);
+  tag = tag_of_line(line);
+  s2m_inject.push_back({1'b0, NDR_CMP, META_FIELD_STATE, META_SHARED, 16'(tag), 9'd0});
+  wait_injected();
+  wait_cycles(10);
+  hold_line.delete(line);
+  wait_answered();
+  fill_set(3, 71, 10, DIRECTORY_WAYS, 1);
+  victim = make_line(3, 71, 10);
+  hold_line[victim] = 1'b1;
+  expect_request(HA_RD_SHARED, 2, make_line(3, 71, 30), RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_INV, victim);
+  tag = tag_of_line(victim);
+  s2m_inject.push_back({1'b1, DRS_MEM_DATA, META_FIELD_STATE, META_INVALID, 16'(tag), 9'd0});
+  wait_injected();
+  wait_cycles(20);
+  hold_line.delete(victim);
+  wait_quiet();
+  check_register(REG_S2M_DROPPED, 32'hffff, 5);
+  write_register(REG_S2M_DROPPED, 0);
+  check_register(REG_S2M_DROPPED, 32'hffff, 0);
+
+  section("window and opcode errors");
+  set_window(15'h2a5);
+  check_register(REG_WINDOW_BASE, 32'h7fff, 32'h2a5);
+  line = make_line(0, 72, 5);
+  line[45:31] = 15'h0;
+  plain_request(HA_RD_SHARED, 3, line);
+  plain_request(HA_EVICT, 3, line);
+  line[45:31] = 15'h2a4;
+  plain_request(HA_RD_OWN, 4, line);
+  plain_request(4'h0, 5, make_line(1, 72, 5));
+  plain_request(4'h4, 5, make_line(2, 72, 5));
+  plain_request(4'hf, 5, make_line(3, 72, 5));
+  access(HA_RD_SHARED, 6, make_line(0, 72, 5), RSP_DEVICE, '0);
+  if (count_m2s(M2S_MEM_RD, line) != 0 || count_m2s(M2S_MEM_RD, make_line(1, 72, 5)) != 0) begin
+    fail("a request answered with an error reached the device");
+  end
+  check_register(REG_REQUEST_ERRORS, 32'hffff, 6);
+  write_register(REG_REQUEST_ERRORS, 0);
+  check_register(REG_REQUEST_ERRORS, 32'hffff, 0);
+  set_window(15'h0);
+  check_register(REG_STATUS, 32'hf, 32'hd);
+endtask
