@@ -46,6 +46,23 @@ module dir_bank
 
   assign scan_out = '0;
 
+  // control inputs end in a register, because the strip crossing takes most of their cycle
+  logic       mbist_start_q;
+  logic [1:0] ecc_inject_q;
+  logic       rsp_credit_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mbist_start_q <= 1'b0;
+      ecc_inject_q  <= '0;
+      rsp_credit_q  <= 1'b0;
+    end else begin
+      mbist_start_q <= mbist_start;
+      ecc_inject_q  <= ecc_inject;
+      rsp_credit_q  <= rsp_credit;
+    end
+  end
+
   logic clear_active;
   logic test_running;
 
@@ -125,7 +142,7 @@ module dir_bank
   logic [MERGE_BITS:0]   merge_next;
 
   assign merge_available = merge_credits != '0;
-  assign merge_next      = (MERGE_BITS+1)'(merge_credits) - (MERGE_BITS+1)'(merge_take) + (MERGE_BITS+1)'(merge_return) + (MERGE_BITS+1)'(rsp_credit);
+  assign merge_next      = (MERGE_BITS+1)'(merge_credits) - (MERGE_BITS+1)'(merge_take) + (MERGE_BITS+1)'(merge_return) + (MERGE_BITS+1)'(rsp_credit_q);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -469,8 +486,8 @@ module dir_bank
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       inject_armed <= '0;
-    end else if (ecc_inject != '0) begin
-      inject_armed <= ecc_inject;
+    end else if (ecc_inject_q != '0) begin
+      inject_armed <= ecc_inject_q;
     end else if (inject_now) begin
       inject_armed <= '0;
     end
@@ -561,7 +578,7 @@ module dir_bank
   ) u_mbist (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .start       (mbist_start),
+    .start       (mbist_start_q),
     .test_select (test_select),
     .test_ce     (test_ce),
     .test_we     (test_we),
@@ -579,7 +596,7 @@ module dir_bank
       clear_after_test <= 1'b0;
       test_running     <= 1'b0;
       mbist_done       <= 1'b0;
-    end else if (mbist_start) begin
+    end else if (mbist_start_q) begin
       test_running <= 1'b1;
       mbist_done   <= 1'b0;
     end else if (test_running) begin
