@@ -1,0 +1,33 @@
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {ring_out_valid ring_out_data}]
+
+source [file join $sdc_dir .. budget.tcl]
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# home agent
+port_budget $core 470 {ha_req_valid ha_req_ready ha_req_data}
+port_budget $core 470 {ha_rsp_valid ha_rsp_data ha_rsp_credit}
+
+# cxl controller
+port_budget $core 590 {cxl_m2s_req_valid cxl_m2s_req_data cxl_m2s_req_credit}
+port_budget $core 590 {cxl_s2m_ndr_valid cxl_s2m_ndr_data cxl_s2m_drs_valid cxl_s2m_drs_data}
+
+# register ring
+port_budget $ring 2500 {ring_in_valid ring_in_data ring_out_valid ring_out_data}
+
+# scan ports take half the period of their chain's clock. chain 53 holds the
+# ring_clk flops and follows two banks of 16 chains, the tracker's 14 and the
+# top's 7 core chains.
+set ring_chain 53
+set core_half [expr {round(0.5 * [get_property [get_clocks core_clk] period])}]
+set ring_half [expr {round(0.5 * [get_property [get_clocks ring_clk] period])}]
+set core_scan scan_en
+for {set chain 0} {$chain < [llength [get_ports scan_in]]} {incr chain} {
+  if {$chain != $ring_chain} {
+    lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+port_budget $core $core_half $core_scan
+port_budget $ring $ring_half "scan_in\[$ring_chain\] scan_out\[$ring_chain\]"

@@ -1,0 +1,53 @@
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/results/1_synth.v"
+odb = "build/dir_bank/results/6_final.odb"
+gds = "build/dir_bank/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dir_bank/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank/shift.sdc"]
+
+# the outside takes 80% of the period at every partition crossing and half of
+# it at the reset and scan ports
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["req_*", "rsp_*", "msg_*", "token_*", "fill_*", "ecc_*", "idle", "clearing", "mbist_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement"
