@@ -94,6 +94,12 @@
       "model": [
         "sim/fakeram_32x46.sv"
       ]
+    },
+    {
+      "name": "dir_bank"
+    },
+    {
+      "name": "dir_tracker"
     }
   ],
   "platform": "asap7",
