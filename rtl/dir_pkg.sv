@@ -31,9 +31,9 @@ package dir_pkg;
   localparam int M2S_CREDITS         = 16;
 
   // scan chains per region, fixed at the first synthesis
-  localparam int BANK_SCAN_CHAINS      = 16;
-  localparam int TRACKER_SCAN_CHAINS   = 14;
-  localparam int TOP_CORE_SCAN_CHAINS  = 7;
+  localparam int BANK_SCAN_CHAINS      = 14;
+  localparam int TRACKER_SCAN_CHAINS   = 27;
+  localparam int TOP_CORE_SCAN_CHAINS  = 8;
   localparam int TOP_RING_SCAN_CHAINS  = 1;
   localparam int SCAN_CHAINS = 4 * BANK_SCAN_CHAINS + TRACKER_SCAN_CHAINS
                              + TOP_CORE_SCAN_CHAINS + TOP_RING_SCAN_CHAINS;

@@ -2,9 +2,9 @@ include = "signoff/dir_bank.limits.toml"
 design = "designs/dir_bank.json"
 
 [files]
-synth = "build/dir_bank/results/1_synth.v"
-odb = "build/dir_bank/results/6_final.odb"
-gds = "build/dir_bank/results/6_final.gds"
+synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"
+odb = "build/dir_bank/results/asap7/dir_bank/base/6_final.odb"
+gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"

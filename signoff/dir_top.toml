@@ -2,9 +2,9 @@ include = "signoff/dir_top.limits.toml"
 design = "designs/dir_top.json"
 
 [files]
-synth = "build/dir_top/results/1_synth.v"
-odb = "build/dir_top/results/6_final.odb"
-gds = "build/dir_top/results/6_final.gds"
+synth = "build/dir_top/results/asap7/dir_top/base/1_2_yosys.v"
+odb = "build/dir_top/results/asap7/dir_top/base/6_final.odb"
+gds = "build/dir_top/results/asap7/dir_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -51,15 +51,15 @@ model = ["sim/fakeram_32x46.sv"]
 
 [[macro]]
 name = "dir_bank"
-lef = "build/dir_bank/results/dir_bank.lef"
-gds = "build/dir_bank/results/6_final.gds"
-lib = { slow = "build/dir_bank/results/dir_bank_slow.lib", typical = "build/dir_bank/results/dir_bank_typ.lib", fast = "build/dir_bank/results/dir_bank_fast.lib" }
+lef = "build/dir_bank/results/asap7/dir_bank/base/dir_bank.lef"
+gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
+lib = { slow = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_slow.lib", typical = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_typ.lib", fast = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_fast.lib" }
 
 [[macro]]
 name = "dir_tracker"
-lef = "build/dir_tracker/results/dir_tracker.lef"
-gds = "build/dir_tracker/results/6_final.gds"
-lib = { slow = "build/dir_tracker/results/dir_tracker_slow.lib", typical = "build/dir_tracker/results/dir_tracker_typ.lib", fast = "build/dir_tracker/results/dir_tracker_fast.lib" }
+lef = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker.lef"
+gds = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.gds"
+lib = { slow = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_slow.lib", typical = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_typ.lib", fast = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

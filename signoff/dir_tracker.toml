@@ -2,9 +2,9 @@ include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
 
 [files]
-synth = "build/dir_tracker/results/1_synth.v"
-odb = "build/dir_tracker/results/6_final.odb"
-gds = "build/dir_tracker/results/6_final.gds"
+synth = "build/dir_tracker/results/asap7/dir_tracker/base/1_2_yosys.v"
+odb = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.odb"
+gds = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,10 +17,10 @@ port_budget $core 590 {cxl_s2m_ndr_valid cxl_s2m_ndr_data cxl_s2m_drs_valid cxl_
 # register ring
 port_budget $ring 2500 {ring_in_valid ring_in_data ring_out_valid ring_out_data}
 
-# scan ports take half the period of their chain's clock. chain 53 holds the
-# ring_clk flops and follows two banks of 16 chains, the tracker's 14 and the
-# top's 7 core chains.
-set ring_chain 53
+# scan ports take half the period of their chain's clock. chain 63 holds the
+# ring_clk flops and follows two banks of 14 chains, the tracker's 27 and the
+# top's 8 core chains.
+set ring_chain 63
 set core_half [expr {round(0.5 * [get_property [get_clocks core_clk] period])}]
 set ring_half [expr {round(0.5 * [get_property [get_clocks ring_clk] period])}]
 set core_scan scan_en

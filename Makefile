@@ -1,0 +1,129 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LEVELS = dir_bank dir_tracker dir_top
+PARTITIONS = dir_bank dir_tracker
+
+# The platform assigns DONT_USE_CELLS outright, so the list only holds when given on make's command line.
+# DFFHQx4 is added because it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: all place ci ci-flow ci-early check-floorplan abstracts clean-ci
+
+all: place
+
+# any ORFS target of one level, for example make dir_bank-place or make dir_tracker-do-3_3_place_gp
+define level_rules
+$(1)-%:
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk $$*
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# through placement, partitions first
+place: dir_bank-place dir_tracker-place abstracts
+	$(MAKE) dir_top-place
+
+# partition views for the top
+# Each corner is written in a session of its own, because with both loaded the fast view
+# takes the slow clock-to-output.
+VIEW_STAGE ?= 3_place
+define view_rules
+abstract-$(1):
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+abstracts: $(addprefix abstract-,$(PARTITIONS))
+
+# CI: dir_bank through placement in a variant of its own, then the gates on that database
+# The supply check needs legal rows under every cell, so the run goes one step past global placement.
+CI_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_bank/config.mk FLOW_VARIANT=ci
+ci-flow:
+	$(CI_ORFS) clean_synth clean_floorplan clean_place
+	$(CI_ORFS) place
+	$(CI_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=3_place.odb run
+	python3 scripts/check_floorplan.py dir_bank --variant ci
+
+# CI: the sign-off tool's early checks on every level, on the placed bank and on the other levels' netlists
+CI_RESULTS = build/$(1)/results/asap7/$(1)/ci
+EARLY_OUT ?= build/signoff
+ci-early: ci-flow
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_tracker/config.mk FLOW_VARIANT=ci \
+	  $(CURDIR)/$(call CI_RESULTS,dir_tracker)/1_2_yosys.v
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_top/config.mk FLOW_VARIANT=ci \
+	  $(CURDIR)/$(call CI_RESULTS,dir_top)/1_2_yosys.v
+	signoff run signoff/dir_bank.toml -j $(NUM_CORES) --out $(EARLY_OUT)/dir_bank.early \
+	  --early $(call CI_RESULTS,dir_bank)/3_place.odb
+	signoff run signoff/dir_tracker.toml -j $(NUM_CORES) --out $(EARLY_OUT)/dir_tracker.early \
+	  --early $(call CI_RESULTS,dir_tracker)/1_2_yosys.v
+	signoff run signoff/dir_top.toml -j $(NUM_CORES) --out $(EARLY_OUT)/dir_top.early \
+	  --early $(call CI_RESULTS,dir_top)/1_2_yosys.v
+
+ci: ci-flow ci-early
+
+clean-ci:
+	$(CI_ORFS) clean_synth clean_floorplan clean_place
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_tracker/config.mk FLOW_VARIANT=ci clean_synth
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_top/config.mk FLOW_VARIANT=ci clean_synth
+
+# stage figures for the run records: slack at SS and FF, cells, Vt mix and the worst paths
+REPORT_STAGE ?= 3_place
+define report_rules
+report-$(1):
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(REPORT_STAGE).sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+endef
+$(foreach level,$(LEVELS),$(eval $(call report_rules,$(level))))
+
+# floorplan and scan targets on each placed level
+check-floorplan:
+	python3 scripts/check_floorplan.py dir_bank
+	python3 scripts/check_floorplan.py dir_tracker
+	python3 scripts/check_floorplan.py dir_top
+
+# layout pictures for the run records, from the placed database
+PICTURE_LEFS_dir_bank = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+PICTURE_LEFS_dir_tracker = $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
+PICTURE_LEFS_dir_top = $(CURDIR)/build/dir_bank/results/asap7/dir_bank/base/dir_bank.lef \
+  $(CURDIR)/build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker.lef
+PICTURE_LAYERS_dir_bank = DIEAREA M5
+PICTURE_LAYERS_dir_tracker = DIEAREA M5
+PICTURE_LAYERS_dir_top = DIEAREA
+define picture_rules
+picture-$(1):
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk 3_place.odb.def
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd defname=build/$(1)/results/asap7/$(1)/base/3_place.odb.def \
+	  -rd out=runs/$(1)_place.png -rd width=$(if $(filter dir_top,$(1)),900,560) \
+	  -rd layers="$$(PICTURE_LAYERS_$(1))" -rd extra="$$(PICTURE_LEFS_$(1))" -r flow/scripts/layout_picture.py
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# tests: the bench at every level, mutants, the reference model, the ring chain bench,
+# dir_bank through placement with its gates, and --early on every level
+SIGNOFF_J ?= 4
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker mutants model-test ring-chain ci
+
+.PHONY: test bench mutants model-test ring-chain
+
+test:
+	TMPDIR=/tmp scripts/run_tests.sh $(TESTS)
+
+bench: $(addprefix bench-,$(LEVELS))
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(SIGNOFF_J)
+
+mutants:
+	signoff run signoff/dir_top.toml --only mutants --out build/signoff/dir_top.mutants -j $(NUM_CORES)
+
+model-test:
+	python3 -m pytest -q tests/model
+
+ring-chain:
+	mkdir -p build/ring_chain
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module dir_ring_chain_tb \
+	  rtl/dir_pkg.sv rtl/dir_ring_node.sv tests/dir_ring_chain_tb.sv --Mdir build/ring_chain >build/ring_chain/build.log 2>&1
+	build/ring_chain/Vdir_ring_chain_tb > build/ring_chain/run.log
+	grep -q "^BENCH PASS$$" build/ring_chain/run.log && ! grep -q "BENCH FAIL" build/ring_chain/run.log

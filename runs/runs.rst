@@ -1,0 +1,154 @@
+Runs
+====
+
+Every run below but the clock-tree trial stopped at placement (``3_place``), with placement parasitics and ideal
+clocks. Setup is read at SS and hold at FF, before any hold repair. Nothing was routed, so there is no routing
+overflow or DRC count yet.
+Area is the standard-cell area without taps, and utilization counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS at SS
+     - TNS at SS
+     - hold at FF
+     - overflow
+     - DRC
+     - cell area
+     - utilization
+     - record
+   * - dir_bank
+     - 1
+     - placed
+     - -0.071 ns
+     - -2.318 ns
+     - -0.011 ns
+     - not routed
+     - not run
+     - 2,324 um2
+     - 53.2%
+     - ``dir_bank_placement.rst``
+   * - dir_bank
+     - 2 (grid over the SRAMs)
+     - placed
+     - -0.071 ns
+     - -2.318 ns
+     - -0.011 ns
+     - not routed
+     - not run
+     - 2,324 um2
+     - 53.2%
+     - ``dir_bank_grid.rst``
+   * - dir_bank
+     - 3 (setup repair)
+     - placed
+     - -0.065 ns
+     - -0.294 ns
+     - -0.011 ns
+     - not routed
+     - not run
+     - 2,325 um2
+     - 53.2%
+     - ``dir_bank_placement.rst``
+   * - dir_bank
+     - 4 (later RTL)
+     - placed
+     - -0.028 ns
+     - -0.064 ns
+     - -0.011 ns
+     - not routed
+     - not run
+     - 2,341 um2
+     - 53.3%
+     - ``dir_bank_placement.rst``
+   * - dir_bank
+     - 5 (edge registers in the RTL)
+     - placed
+     - -0.011 ns
+     - -0.011 ns
+     - -0.010 ns
+     - not routed
+     - not run
+     - 2,336 um2
+     - 53.2%
+     - ``dir_bank_placement.rst``
+   * - dir_bank
+     - clock-tree trial 3, on run 5
+     - clock tree
+     - -0.095 ns
+     - -1.640 ns
+     - -0.027 ns (-0.040 ns at SS)
+     - not routed
+     - not run
+     - 2,529 um2
+     - 54.5%
+     - ``dir_bank_clock_tree.rst``
+   * - dir_bank
+     - CI
+     - placed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - 53.1% at the floorplan
+     - ``ci_checks.rst``
+   * - dir_tracker
+     - 1
+     - placed
+     - -0.003 ns
+     - -0.005 ns
+     - -0.010 ns
+     - not routed
+     - not run
+     - 5,359 um2
+     - 55.4%
+     - ``dir_tracker_placement.rst``
+   * - dir_tracker
+     - 2 (later RTL)
+     - placed
+     - +0.001 ns
+     - 0.000 ns
+     - -0.010 ns
+     - not routed
+     - not run
+     - 5,078 um2
+     - 52.6%
+     - ``dir_tracker_placement.rst``
+   * - dir_top
+     - 1
+     - placed
+     - -0.128 ns (+0.245 ns with scan_en at 0)
+     - -0.384 ns
+     - -0.004 ns
+     - not routed
+     - not run
+     - 1,329 um2
+     - hub not fenced
+     - ``dir_top_placement.rst``
+   * - dir_top
+     - 2 (fence sized and snapped)
+     - placed
+     - -0.128 ns (+0.343 ns with scan_en at 0)
+     - -0.421 ns
+     - -0.001 ns
+     - not routed
+     - not run
+     - 1,316 um2
+     - hub 53.0% at the floorplan
+     - ``dir_top_placement.rst``
+   * - dir_top
+     - 3 (bank run 5, tracker run 2)
+     - placed
+     - -0.126 ns (+0.342 ns with scan_en at 0)
+     - -1.196 ns
+     - -0.002 ns
+     - not routed
+     - not run
+     - 1,316 um2
+     - hub 53.0% at the floorplan
+     - ``dir_top_placement.rst``
