@@ -18,8 +18,8 @@ sdc = ["constraints/dir_tracker/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/dir_tracker/shift.sdc"]
 
-# the outside takes 80% of the period at every partition crossing and half of
-# it at the reset and scan ports
+# the outside takes 65% of the period at every partition input, 80% at every
+# output and half at the reset and scan ports
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
@@ -31,7 +31,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["bank*", "rsp_*", "window_base*", "s2m_dropped", "idle", "mbist_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.941]
+input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.941]
 
 # the cxl ports take the top's 590 ps and 50 ps of top buffer and margin wire
