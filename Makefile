@@ -25,13 +25,15 @@ place: dir_bank-place dir_tracker-place abstracts
 	$(MAKE) dir_top-place
 
 # partition views for the top
-# Each corner is written in a session of its own, because with both loaded the fast view
+# Each corner is written in a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
-VIEW_STAGE ?= 3_place
+VIEW_STAGE ?= 6_final
 define view_rules
 abstract-$(1):
 	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ run
 	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
 endef
@@ -69,14 +71,28 @@ clean-ci:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_tracker/config.mk FLOW_VARIANT=ci clean_synth
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dir_top/config.mk FLOW_VARIANT=ci clean_synth
 
+# the SDC that the flow writes beside each stage's database
+stage_sdc = $(if $(filter 4_1_cts,$(1)),4_cts,$(1)).sdc
+
 # stage figures for the run records: slack at SS and FF, cells, Vt mix and the worst paths
 REPORT_STAGE ?= 3_place
 define report_rules
 report-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(REPORT_STAGE).sdc \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(call stage_sdc,$(REPORT_STAGE)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
 endef
 $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level))))
+
+# insertion delay and skew of a stage, and at the top across levels from the partitions' routed reports
+CLOCK_STAGE ?= 4_1_cts
+CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/base/clock_6_final.rpt)
+define clock_rules
+clock-$(1):
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SDC=$(call stage_sdc,$(CLOCK_STAGE)) \
+	  CLOCK_BLOCK_REPORTS="$$(CLOCK_BLOCK_REPORTS_$(1))" \
+	  RUN_SCRIPT=$(CURDIR)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) run
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
 
 # floorplan and scan targets on each placed level
 check-floorplan:
@@ -84,7 +100,7 @@ check-floorplan:
 	python3 scripts/check_floorplan.py dir_tracker
 	python3 scripts/check_floorplan.py dir_top
 
-# layout pictures for the run records, from the placed database
+# layout pictures for the run records, from the placed database or another stage
 PICTURE_LEFS_dir_bank = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 PICTURE_LEFS_dir_tracker = $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
 PICTURE_LEFS_dir_top = $(CURDIR)/build/dir_bank/results/asap7/dir_bank/base/dir_bank.lef \
@@ -92,11 +108,13 @@ PICTURE_LEFS_dir_top = $(CURDIR)/build/dir_bank/results/asap7/dir_bank/base/dir_
 PICTURE_LAYERS_dir_bank = DIEAREA M5
 PICTURE_LAYERS_dir_tracker = DIEAREA M5
 PICTURE_LAYERS_dir_top = DIEAREA
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= place
 define picture_rules
 picture-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk 3_place.odb.def
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd defname=build/$(1)/results/asap7/$(1)/base/3_place.odb.def \
-	  -rd out=runs/$(1)_place.png -rd width=$(if $(filter dir_top,$(1)),900,560) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk $(PICTURE_STAGE).odb.def
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd defname=build/$(1)/results/asap7/$(1)/base/$(PICTURE_STAGE).odb.def \
+	  -rd out=runs/$(1)_$(PICTURE_NAME).png -rd width=$(if $(filter dir_top,$(1)),900,560) \
 	  -rd layers="$$(PICTURE_LAYERS_$(1))" -rd extra="$$(PICTURE_LEFS_$(1))" -r flow/scripts/layout_picture.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
@@ -106,7 +124,11 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 SIGNOFF_J ?= 4
 TESTS = bench-dir_top bench-dir_bank bench-dir_tracker mutants model-test ring-chain ci
 
-.PHONY: test bench mutants model-test ring-chain
+.PHONY: test bench mutants model model-test ring-chain
+
+# the two Murphi models, outside CI, each within five minutes
+model:
+	python3 model/check_models.py
 
 test:
 	TMPDIR=/tmp scripts/run_tests.sh $(TESTS)

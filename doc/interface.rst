@@ -378,7 +378,7 @@ Reset
    * - both
      - as each alone
 
-The home agent's response channel and the CXL controller's M2S and S2M channels must be reset together with ``core_rst_n``. ``core_rst_n`` must stay asserted until the controller has received and discarded the device's response to every M2S request sent before the reset, because the tracker reuses its tags from zero. ``doc/integration.rst`` gives these requirements.
+The home agent's response channel and the CXL controller's M2S and S2M channels must be reset together with ``core_rst_n``. A request that has no response when ``core_rst_n`` is asserted never gets one. The home agent must snoop every other cluster that may hold its line before it completes such a request in any other way, because the directory may already have recorded, and written to the device, a state that only that response's snoops make true (for example a downgrade of a modified copy followed by an eviction with MetaValue Shared). ``core_rst_n`` must stay asserted until the controller has received and discarded the device's response to every M2S request sent before the reset, because the tracker reuses its tags from zero. ``doc/integration.rst`` gives these requirements.
 
 Register ring
 -------------
@@ -611,4 +611,4 @@ A bank starts a host request only while it holds a tracker credit and a merge bu
      - the bank has carried out a fill, whether or not the P way was still there
      - the entry retires: its waiting requests are replayed, and it passes itself to the first eviction queued on it
 
-A P way holds the requesting cluster in sharer bits 9:5 and its tracker entry in bits 4:0. A fill names the entry and line, and writes only the P way of that line that holds the entry's index. Fills and replays go to the bank in one ordered queue and are always accepted. A replay carries its entry, so it needs no new tracker credit, and it is answered with RELEASE, MISS or PHIT. The tracker sends a fill only after the entry's response has been loaded into the ``ha_rsp`` port register, and at most ``BANK_FILL_SLOTS`` (4) fills and replays are outstanding at a bank. A bank returns FILL_DONE on the same path as its other messages, so a PHIT that read P before the fill's write reaches the tracker ahead of the FILL_DONE.
+A P way holds the requesting cluster in sharer bits 9:5 and its tracker entry in bits 4:0. A fill names the entry and line, and writes only the P way of that line that holds the entry's index. Fills and replays go to the bank in one ordered queue and are always accepted. A replay carries its entry, so it needs no new tracker credit, and it is answered with RELEASE, MISS or PHIT. A replay starts only while the bank holds a merge credit, and the fills behind it wait. The tracker's queue for each bank is ``BANK_TOKENS + BANK_FILL_SLOTS`` (8) messages deep, because the messages of all credits and the FILL_DONE or replay answers of all outstanding fills and replays can be queued at once. The tracker sends a fill only after the entry's response has been loaded into the ``ha_rsp`` port register, and at most ``BANK_FILL_SLOTS`` (4) fills and replays are outstanding at a bank. A bank returns FILL_DONE on the same path as its other messages, so a PHIT that read P before the fill's write reaches the tracker ahead of the FILL_DONE.
