@@ -122,7 +122,7 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 # tests: the bench at every level, mutants, the reference model, the ring chain bench,
 # dir_bank through placement with its gates, and --early on every level
 SIGNOFF_J ?= 4
-TESTS = bench-dir_top bench-dir_bank bench-dir_tracker mutants model-test ring-chain ci
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker mutants model-test ring-chain check-reset-x ci
 
 .PHONY: test bench mutants model model-test ring-chain
 
@@ -149,3 +149,49 @@ ring-chain:
 	  rtl/dir_pkg.sv rtl/dir_ring_node.sv tests/dir_ring_chain_tb.sv --Mdir build/ring_chain >build/ring_chain/build.log 2>&1
 	build/ring_chain/Vdir_ring_chain_tb > build/ring_chain/run.log
 	grep -q "^BENCH PASS$$" build/ring_chain/run.log && ! grep -q "BENCH FAIL" build/ring_chain/run.log
+
+# the project's own checks on netlists: scan shift, MBIST on the scan-inserted netlists,
+# four-state reset, SLVT share and flat timing across both levels. Netlists default to the
+# final ones that a whole sign-off run writes; CHECK_STAGE=3_place takes the flow's placed ones.
+CHECK_STAGE ?= final
+check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/signoff/$(1)/layout/final.v,build/checks/netlists/$(1)_$(CHECK_STAGE).v)
+BANK_NETLIST = $(call check_netlist,dir_bank)
+TRACKER_NETLIST = $(call check_netlist,dir_tracker)
+TOP_NETLIST = $(call check_netlist,dir_top)
+CORNERS_FLAT = slow fast
+MODES_FLAT = func mbist shift
+
+.PHONY: checks check-netlists check-scan check-mbist check-reset-x check-vt-share flat-timing
+
+checks: check-scan check-mbist check-reset-x check-vt-share flat-timing
+
+check-netlists:
+	mkdir -p build/checks/netlists
+	for level in $(LEVELS); do \
+	  echo "read_db build/$$level/results/asap7/$$level/base/$(CHECK_STAGE).odb; write_verilog build/checks/netlists/$${level}_$(CHECK_STAGE).v" \
+	    | openroad -no_init -no_splash -exit || exit 1; \
+	done
+
+check-scan:
+	python3 scripts/check_scan_shift.py $(BANK_NETLIST) --build build/checks/scan/dir_bank
+	python3 scripts/check_scan_shift.py $(TRACKER_NETLIST) --build build/checks/scan/dir_tracker
+	python3 scripts/check_scan_shift.py $(TOP_NETLIST) --partition dir_bank=$(BANK_NETLIST) \
+	  --partition dir_tracker=$(TRACKER_NETLIST) --build build/checks/scan/dir_top
+
+check-mbist:
+	python3 scripts/check_mbist_netlist.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)
+
+check-reset-x:
+	python3 scripts/check_reset_x.py
+
+check-vt-share:
+	python3 scripts/check_vt_share.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)
+
+# one sta session for each mode and corner
+flat-timing:
+	for corner in $(CORNERS_FLAT); do for mode in $(MODES_FLAT); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(BANK_NETLIST) $(TRACKER_NETLIST) $(TOP_NETLIST)" \
+	  FLAT_TOP_SPEF=build/signoff/dir_top/parasitics/$$corner.spef \
+	  FLAT_PARTITION_SPEF="dir_bank=build/signoff/dir_bank/parasitics/$$corner.spef dir_tracker=build/signoff/dir_tracker/parasitics/$$corner.spef" \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; \
+	done; done

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_sim import (ROOT, SRAM_MODELS, CheckError, icarus, physical_models, read_cell_ports,  # noqa: E402
+from gate_sim import (ROOT, SRAM_MODELS, CheckError, icarus, physical_models, read_cell_ports,
                       read_netlist, write_cell_models)
 
 CYCLE_LIMIT = 30000
@@ -32,6 +32,8 @@ def main():
     parser.add_argument("top", help="dir_top netlist")
     parser.add_argument("bank", help="dir_bank netlist")
     parser.add_argument("tracker", help="dir_tracker netlist")
+    parser.add_argument("--sram-model", action="append", default=[], metavar="FILE",
+                        help="an SRAM model that takes the place of the project's model of the same name")
     parser.add_argument("--build", default="build/checks/mbist", help="work folder")
     parser.add_argument("--timeout", type=int, default=3000, help="seconds for each simulator step")
     arguments = parser.parse_args()
@@ -49,7 +51,16 @@ def main():
     partitions = {"dir_bank", "dir_tracker"}
     physical.write_text(physical_models(netlists, {**cell_ports, **{name: {} for name in partitions}}))
 
-    sources = models + [physical] + SRAM_MODELS + [Path(arguments.bank), Path(arguments.tracker),
+    sram_models = list(SRAM_MODELS)
+    for replacement in arguments.sram_model:
+        defined = re.findall(r"^\s*module\s+(\w+)", Path(replacement).read_text(), flags=re.M)
+        name = defined[0] if len(defined) == 1 else None
+        if name not in [path.stem for path in sram_models]:
+            raise CheckError(f"{replacement} is not the model of a project SRAM")
+        sram_models = [path for path in sram_models if path.stem != name] + [Path(replacement)]
+        print(f"{replacement} replaces sim/{name}.sv")
+
+    sources = models + [physical] + sram_models + [Path(arguments.bank), Path(arguments.tracker),
                                                    Path(arguments.top), BENCH]
     output = icarus(sources, "mbist_netlist_tb", build, "mbist", arguments.timeout)
 

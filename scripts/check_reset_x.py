@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_sim import ROOT, SRAM_MODELS, CheckError, icarus, write_cell_models  # noqa: E402
+from gate_sim import ROOT, SRAM_MODELS, CheckError, icarus, write_cell_models
 
 BENCH = ROOT / "tests" / "gates" / "reset_x_tb.sv"
 

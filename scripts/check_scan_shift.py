@@ -6,26 +6,26 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_sim import (ROOT, SRAM_MODELS, CheckError, Netlist, cell_kind, icarus, physical_models,  # noqa: E402
-                      read_cell_ports, read_netlist, write_cell_models)
+from gate_sim import (ROOT, SRAM_MODELS, CheckError, Netlist, cell_kind, icarus, physical_models,
+                      read_cell_ports, read_netlist, top_module, write_cell_models)
 
 CHAIN_LIMIT = 250
 SETTLE_CYCLES = 48
 
 
-def package_counts():
-    text = (ROOT / "rtl" / "dir_pkg.sv").read_text()
+def package_counts(package):
+    text = Path(package).read_text()
     counts = {}
     for name in ("BANK_SCAN_CHAINS", "TRACKER_SCAN_CHAINS", "TOP_CORE_SCAN_CHAINS", "TOP_RING_SCAN_CHAINS"):
         match = re.search(rf"localparam int {name}\s*=\s*(\d+)\s*;", text)
         if not match:
-            raise CheckError(f"{name} not found in rtl/dir_pkg.sv")
+            raise CheckError(f"{name} not found in {package}")
         counts[name] = int(match.group(1))
     return counts
 
 
-def expected_regions(top, chains):
-    counts = package_counts()
+def expected_regions(top, chains, package):
+    counts = package_counts(package)
     if top == "dir_top":
         regions = (["u_bank0"] * counts["BANK_SCAN_CHAINS"] + ["u_bank1"] * counts["BANK_SCAN_CHAINS"]
                    + ["u_tracker"] * counts["TRACKER_SCAN_CHAINS"]
@@ -38,7 +38,7 @@ def expected_regions(top, chains):
     else:
         raise CheckError(f"no chain order is known for {top}")
     if len(regions) != chains:
-        raise CheckError(f"{top} has {chains} scan inputs, rtl/dir_pkg.sv gives {len(regions)} chains")
+        raise CheckError(f"{top} has {chains} scan inputs, {package} gives {len(regions)} chains")
     return regions
 
 
@@ -208,6 +208,8 @@ def main():
     parser.add_argument("netlist", help="the level's netlist (final.v, or one written from the placed database)")
     parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST",
                         help="netlist of a hardened partition that the level instantiates")
+    parser.add_argument("--package", default=str(ROOT / "rtl" / "dir_pkg.sv"),
+                        help="the package whose chain counts the netlist was stitched with")
     parser.add_argument("--build", default="build/checks/scan", help="work folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1500, help="seconds for each simulator step")
@@ -236,14 +238,14 @@ def main():
         netlists.append(modules)
     modules = read_netlist(arguments.netlist)
     netlists.append(modules)
-    top = next(iter(modules.values()))
+    top = top_module(modules, arguments.netlist)
     level = Level(top, cell_ports, partitions)
 
     # chains by structure
     if "scan_in" not in top.ports or "scan_out" not in top.ports:
         raise CheckError(f"{top.name} has no scan_in or scan_out port")
     scan_in = top.bits("scan_in")
-    regions = expected_regions(top.name, len(scan_in))
+    regions = expected_regions(top.name, len(scan_in), arguments.package)
     failures = []
     chains = []
     seen = {}

@@ -260,6 +260,14 @@ def read_netlist(path):
     return modules
 
 
+def top_module(modules, path):
+    used = {cell for module in modules.values() for cell, _, _ in module.instances}
+    tops = [module for name, module in modules.items() if name not in used]
+    if len(tops) != 1:
+        raise CheckError(f"{path}: {len(tops)} modules are instantiated by none of the others")
+    return tops[0]
+
+
 def read_cell_ports(paths):
     ports = {}
     for path in paths:

@@ -1,0 +1,146 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+proc stop {message} {
+  puts "error: $message"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+
+if {[catch {
+  set mode [setting FLAT_MODE]
+  set corner [setting FLAT_CORNER]
+  set top [setting FLAT_TOP dir_top]
+  set netlists [setting FLAT_NETLISTS]
+  set report_folder [setting FLAT_REPORTS build/checks/flat_timing]
+  set no_parasitics [setting FLAT_NO_PARASITICS 0]
+  set flow_home [setting FLOW_HOME /opt/orfs/flow]
+  file mkdir $report_folder
+
+  # libraries of one corner
+  # The SRAMs have a typical view only, which serves both corners as in the flow.
+  switch -- $corner {
+    slow { set process SS }
+    fast { set process FF }
+    default { error "FLAT_CORNER is slow or fast, not $corner" }
+  }
+  set library_folder [file join $flow_home platforms asap7 lib NLDM]
+  set libraries {}
+  foreach threshold {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libraries [file join $library_folder asap7sc7p5t_${group}_${threshold}_${process}_nldm_$date.lib.gz]
+    }
+    lappend libraries [file join $library_folder asap7sc7p5t_SEQ_${threshold}_${process}_nldm_220123.lib]
+  }
+  lappend libraries [file join $library_folder fakeram_256x128.lib] [file join $library_folder fakeram_32x46.lib]
+  foreach library $libraries {
+    if {![file exists $library]} {
+      error "missing Liberty file $library"
+    }
+    read_liberty $library
+  }
+
+  # both levels, linked flat
+  foreach netlist $netlists {
+    if {![file exists $netlist]} {
+      error "missing netlist $netlist"
+    }
+    read_verilog $netlist
+  }
+  link_design $top
+
+  # a module without a netlist or a cell without Liberty becomes a black box, which would drop its paths
+  set black_boxes {}
+  foreach instance [get_cells -hierarchical *] {
+    if {![get_property $instance is_hierarchical] && [$instance liberty_cell] eq "NULL"} {
+      set reference [get_property $instance ref_name]
+      if {![regexp {^(TAPCELL|FILLER|DECAP)} $reference]} {
+        lappend black_boxes "[get_full_name $instance] ($reference)"
+      }
+    }
+  }
+  if {[llength $black_boxes]} {
+    error "[llength $black_boxes] instances have no timing model, first [lrange $black_boxes 0 4]"
+  }
+
+  # parasitics of the top, then of each partition copy
+  set spef_read 0
+  if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
+    if {![file exists $::env(FLAT_TOP_SPEF)]} {
+      error "missing SPEF $::env(FLAT_TOP_SPEF)"
+    }
+    read_spef $::env(FLAT_TOP_SPEF)
+    puts "parasitics: $::env(FLAT_TOP_SPEF) for $top"
+    incr spef_read
+  }
+  if {[info exists ::env(FLAT_PARTITION_SPEF)]} {
+    foreach item $::env(FLAT_PARTITION_SPEF) {
+      lassign [split $item =] module spef
+      if {![file exists $spef]} {
+        error "missing SPEF $spef"
+      }
+      set copies [get_cells -quiet -filter "ref_name == $module" *]
+      if {![llength $copies]} {
+        error "$top has no instance of $module"
+      }
+      foreach copy $copies {
+        read_spef -path [get_full_name $copy] $spef
+        puts "parasitics: $spef for [get_full_name $copy]"
+        incr spef_read
+      }
+    }
+  }
+  if {!$spef_read && !$no_parasitics} {
+    error "no SPEF given; set FLAT_NO_PARASITICS=1 to time without parasitics"
+  }
+
+  # constraints of the mode, read as sign-off reads them
+  set ::SIGNOFF_MODE $mode
+  set ::SIGNOFF_CORNER $corner
+  set sdc [setting FLAT_SDC [file join $root constraints $top $mode.sdc]]
+  if {![file exists $sdc]} {
+    error "missing SDC $sdc"
+  }
+  read_sdc $sdc
+  # A placed netlist has no clock tree yet, so its clocks stay ideal.
+  if {$spef_read} {
+    set_propagated_clock [all_clocks]
+  }
+
+  set cells [llength [get_cells -hierarchical *]]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set setup_total [total_negative_slack -max]
+  set hold_total [total_negative_slack -min]
+  if {$setup > 1e20 || $hold > 1e20} {
+    error "no constrained path in mode $mode"
+  }
+
+  set stem [file join $report_folder ${mode}_$corner]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.hold.rpt
+  check_setup -verbose > $stem.check_setup.rpt
+} message]} {
+  stop $message
+}
+
+set parasitics [expr {$spef_read ? "$spef_read SPEF files" : "no parasitics, clocks ideal"}]
+puts [format "flat timing %s %s: %d cells, %s" $mode $corner $cells $parasitics]
+puts [format "setup worst %.1f ps, total %.1f ps" $setup $setup_total]
+puts [format "hold worst %.1f ps, total %.1f ps" $hold $hold_total]
+puts "paths: $stem.setup.rpt $stem.hold.rpt"
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT TIMING FAIL $mode $corner"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode $corner"
+exit 0
