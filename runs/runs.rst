@@ -152,3 +152,36 @@ Area is the standard-cell area without taps, and utilization counts cells and ma
      - 1,316 um2
      - hub 53.0% at the floorplan
      - ``dir_top_placement.rst``
+   * - dir_bank
+     - 6 (14 chains, from synthesis)
+     - placed
+     - +0.015 ns
+     - 0.000 ns
+     - -0.010 ns
+     - not routed
+     - not run
+     - 2,331 um2
+     - 53.2%
+     - ``check_floorplan.py`` passes; this table
+   * - dir_tracker
+     - 3 (27 chains, from synthesis)
+     - placed
+     - 0.000 ns
+     - 0.000 ns
+     - -0.009 ns
+     - not routed
+     - not run
+     - 5,093 um2
+     - 52.7%
+     - ``check_floorplan.py`` passes; this table
+   * - dir_top
+     - 5 (8 + 1 chains, bank run 6, tracker run 3)
+     - placed
+     - -0.119 ns (+0.358 ns with scan_en at 0)
+     - -0.348 ns
+     - -0.002 ns
+     - not routed
+     - not run
+     - 1,315 um2
+     - hub 53.0% at the floorplan
+     - ``check_floorplan.py`` misses one target: a core chain steps back more than 10 um
