@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-Johnstone-Dir is delivered as the hardened top ``dir_top``, with the bank and tracker partitions inside it. It is placed as a strip of about 615 x 125 um (estimate) between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
+Johnstone-Dir is delivered as the hardened top ``dir_top``, with the bank and tracker partitions inside it. It is placed as a strip of 663.552 x 131.76 um, the outline that the flow uses at present (``flow/dir_top/config.mk``), between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
 
 Port budgets
 ------------
@@ -36,8 +36,13 @@ A budget is the external delay that the constraints set on a port, counted from 
      - ``ring_clk``, func and mbist
      - 2.5 ns
      - BUFx4_ASAP7_75t_R, 20 fF
-   * - ``scan_in``, ``scan_out``
-     - nearest edge of each chain's region
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en`` north over the hub, and each chain's pins at the nearest edge of its region
+     - the chain's clock, func and mbist
+     - half the period (588 ps, and 2.5 ns for chain 63)
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - as above
      - both clocks, shift
      - 5 ns
      - BUFx4_ASAP7_75t_R, 10 fF
@@ -54,9 +59,38 @@ A budget is the external delay that the constraints set on a port, counted from 
 
 The home agent and the CXL controller must meet the rest of each cycle on their side, their wiring to the pins included. The resets are asynchronous inputs and have no budget. ``scan_en`` and ``test_mode`` are static in each mode.
 
-The ring budgets give each side half of the 5 ns cycle, so a budget alone leaves no time for the chip's wire from one instance's ``ring_out`` to the next one's ``ring_in``. That wire is therefore timed at chip level with the delays that the Liberty views give. The block's own ring paths are about 300 um of repeated wire each and are expected to use a small part of their 2.5 ns (estimate).
+The ring budgets give each side half of the 5 ns cycle, so a budget alone leaves no time for the chip's wire from one instance's ``ring_out`` to the next one's ``ring_in``. That wire is therefore timed at chip level with the delays that the Liberty views give. The block's own ring paths are about 300 um of repeated wire each. In the placed top, with ideal clocks, the worst ``ring_out_data`` path arrives 513 ps after its clock edge and leaves 1.95 ns of its budget (top run 5 in ``runs/runs.rst``).
 
 To run without a gap at one response a cycle, the home agent must return each ``ha_rsp_credit`` within the round trip derived in :doc:`specification`, section Flow control and depths. The same holds for the CXL controller and ``cxl_m2s_req_credit``.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partitions are timed alone against budgets at their own pins, set in ``constraints/partition.tcl`` and in the ``ports.tcl`` of each partition's constraints. The budgets are counted from the mean clock arrival at the partition's port registers, with a minimum of zero, and the period is 1,176 ps in func and mbist and 10 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the partition
+     - inside the partition (func)
+   * - inputs between partitions (requests, messages, tokens, fills, credits, status and memory test)
+     - 65% of the period, 764 ps
+     - 412 ps
+   * - outputs between partitions
+     - 80% of the period, 941 ps
+     - 235 ps
+   * - ``core_rst_n``
+     - 50% of the period, 588 ps
+     - 588 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 50% of the period, 588 ps (5 ns in shift)
+     - 588 ps
+   * - the tracker's ``cxl_*`` ports
+     - 640 ps
+     - 536 ps
+
+An output keeps 235 ps inside, about twice the clock-to-output time and port buffer of a register at SS. An input keeps 412 ps, because a queue or clock-gate enable behind it sees the gate's earlier clock. Between two partitions the top's wiring therefore has 1,176 - 35 - 235 - 412 = 494 ps for one crossing of the strip. The partition reset fans out to every register that has a reset instead of ending in a port register, so it keeps half the period inside. The tracker's CXL ports are wired straight through the top, whose budget is 590 ps at its pins. The top's port buffer and the wire across the strip margin add 50 ps, so the tracker has 640 ps outside.
 
 Clocks
 ------
@@ -73,7 +107,8 @@ Resets
 * The home agent's response channel and the CXL controller's M2S and S2M channels are reset together with ``core_rst_n``. A core reset loses every request that the block holds, so the peers must drop their state of those requests with it.
 * ``core_rst_n`` is held asserted until the CXL controller has received and discarded the device's response to every M2S request sent before the reset. The tracker reuses its tags from zero after a reset, so a late response would otherwise complete a new request with the same tag.
 * After a core reset the block holds 16 ``ha_rsp`` credits and 16 M2S credits. The home agent and the CXL controller send no initial credit pulses, and the block ignores a pulse that would take a count above 16.
-* ``ha_req_ready`` rises only after the directory clear, about 260 core cycles after the release of ``core_rst_n`` (an estimate made of two synchronizer edges, the registered reset and 256 clear cycles). The home agent must wait for it.
+* After a core reset alone, the home agent snoops every cluster other than the requester for each RdShared or RdOwn left without a response, with a downgrade for a RdShared and an invalidation for a RdOwn, before it completes that request in any other way. The directory may already have recorded, and written to the device, a state that only those snoops make true. The protocol models found the failing case (:doc:`design_review`, item M1): a hit that downgrades an owner loses its response at the reset after the line has been written to the device as Shared, so the owner keeps a modified copy that nothing covers.
+* ``ha_req_ready`` rises only after the directory clear. It is first sampled high at the 263rd rising edge of ``core_clk`` after the release of ``core_rst_n``, which counts two synchronizer edges, the registered partition reset, 256 clear cycles, the clearing station, the BIST sequencer, the ready register and the sampling edge. The testbench run ``+test=reset`` checks this edge. The home agent must wait for it.
 * ``ring_rst_n`` may be asserted alone. Ring packets that arrive during it are dropped, and a register request in progress is abandoned, so the ring master must send again any request whose response it has not received.
 
 Register ring
@@ -100,41 +135,49 @@ If other nodes that follow the same rule sit between the instances, they count i
 Scan
 ----
 
-``scan_in`` and ``scan_out`` are each ``SCAN_CHAINS`` (86) wide, one bit for each chain. The index order follows the abutment order of the strip from west to east.
+``scan_in`` and ``scan_out`` are each ``SCAN_CHAINS`` (92) wide, one bit for each chain. The index order follows the abutment order of the strip from west to east, with the hub's tracker ahead of the top region, and the top's ``ring_clk`` chain after its ``core_clk`` chains. The counts are fixed in ``rtl/dir_pkg.sv``.
 
 .. list-table::
    :header-rows: 1
 
    * - index
      - region
+     - chains
      - clock
      - pin edge
-   * - 0 to 15
+   * - 0 to 13
      - ``u_bank0``
+     - 14 (``BANK_SCAN_CHAINS``)
      - ``core_clk``
      - south, under ``u_bank0``
-   * - 16 to 31
+   * - 14 to 27
      - ``u_bank1``
+     - 14
      - ``core_clk``
      - south, under ``u_bank1``
-   * - 32 to 45
+   * - 28 to 54
      - ``u_tracker``
+     - 27 (``TRACKER_SCAN_CHAINS``)
      - ``core_clk``
      - south, under the tracker
-   * - 46 to 52
+   * - 55 to 62
      - top region
+     - 8 (``TOP_CORE_SCAN_CHAINS``)
      - ``core_clk``
      - north, over the hub
-   * - 53
+   * - 63
      - top region
+     - 1 (``TOP_RING_SCAN_CHAINS``)
      - ``ring_clk``
      - north, over the hub
-   * - 54 to 69
+   * - 64 to 77
      - ``u_bank2``
+     - 14
      - ``core_clk``
      - south, under ``u_bank2``
-   * - 70 to 85
+   * - 78 to 91
      - ``u_bank3``
+     - 14
      - ``core_clk``
      - south, under ``u_bank3``
 
@@ -170,12 +213,14 @@ The memory test is started and read back over the ring. The instance is addresse
      - read ``BIST_CYCLES`` (0x0C)
      - the core cycles of the run after draining
 
-Bit ``4 * b + k`` of ``BIST_DONE`` and ``BIST_PASS`` belongs to SRAM k of bank b, bit 16 to the tracker's payload SRAM and bit 17 to its eviction queue SRAM. ``BIST_CYCLES`` is expected to read about 2,830 (estimate) against the specification's limit of 30,000, about 3.3 us at 850 MHz. While the directory drains in step 3, the home agent must go on returning response credits and the device must answer outstanding requests. The count has not been measured yet. It will come from the testbench run test=mbist, which will be named here.
+Bit ``4 * b + k`` of ``BIST_DONE`` and ``BIST_PASS`` belongs to SRAM k of bank b, bit 16 to the tracker's payload SRAM and bit 17 to its eviction queue SRAM. While the directory drains in step 3, the home agent must go on returning response credits and the device must answer outstanding requests.
+
+The whole sequence, from the ring write of step 2 to the rise of ``ha_req_ready``, takes about 2,900 core cycles (3.4 us at 850 MHz) against the specification's limit of 30,000. The measured figures are given in :doc:`specification`, section Pipeline and latency.
 
 Supply and bumps
 ----------------
 
-The block has one supply, VDD, and its ground, VSS. The top is fed at bumps on its M9 straps, one VDD and VSS pair every 50 um along the strip, which gives about twelve pairs on a 615 um strip (estimate). The exact positions follow the power grid scripts of the flow and are handed off with the layout. The static IR-drop limit of 3% for each rail assumes this feed and is shared between the levels as :doc:`specification` derives.
+The block has one supply, VDD, and its ground, VSS. The block's supply pins are its M9 straps, which run across the strip at a pitch of 21.6 um for each VDD and VSS pair. The top is to be fed at bumps on these straps, one VDD and VSS pair every 50 um along the strip, which gives about thirteen pairs on the 663.552 um strip (estimate). The bump positions are not yet part of the flow's power grid scripts, and they will be handed off with the layout. The static IR-drop limit of 3% for each rail assumes this feed and is shared between the levels as :doc:`specification` derives.
 
 Hand-off views
 --------------

@@ -572,8 +572,8 @@ The partitions connect only through the top. Every partition output comes from a
      - the window base register
    * - ``s2m_dropped``
      - out
-     - 1
-     - one cycle per dropped S2M header
+     - 2
+     - S2M headers dropped in the cycle (0 to 2)
    * - ``idle``
      - out
      - 1

@@ -3,7 +3,7 @@ Johnstone-Dir specification
 
 Johnstone-Dir is the coherence directory between the home agent of a server processor and the CXL controller of one x16 port. For each line of the expander's host-managed memory (HDM-H) that it holds, it records which of the 32 host core clusters may cache the line. Lines that it does not hold are covered by their meta-state in the device. The processor contains four instances, one for each CXL x16 port.
 
-Host requests are answered from the directory on a hit. On a miss the line's meta-state is read from the device with an M2S MemRd before the home agent is answered, and a line that loses its way is written back to the device as a MemInv. The block sustains one host request per cycle on interleaved traffic at 850 MHz. It is built hierarchically in ASAP7 with memory BIST and scan, and holds about 122,000 placed cells and 18 SRAMs (estimate).
+Host requests are answered from the directory on a hit. On a miss the line's meta-state is read from the device with an M2S MemRd before the home agent is answered, and a line that loses its way is written back to the device as a MemInv. The block sustains one host request per cycle on interleaved traffic at 850 MHz. It is built hierarchically in ASAP7 with memory BIST and scan, and holds 18 SRAMs. The plan estimates about 122,000 placed cells, and the first placements of the three levels hold about 98,000 (section Sizes and margins).
 
 What is seen at the ports and registers, with the encodings, order and reset rules, is specified in :doc:`interface`. This document describes how the block is built to meet it. Widths, encodings and depths are defined in ``rtl/dir_pkg.sv``. The M2S and S2M messages and their meta-state encodings follow the Compute Express Link Specification, Revision 2.0, in its description of the CXL.mem M2S Request, S2M No Data Response and S2M Data Response messages.
 
@@ -17,26 +17,50 @@ Levels and instances
      - module
      - instances
      - cells (estimate)
+     - cells at synthesis (measured)
      - memories
    * - bank partition
      - ``dir_bank``
      - ``u_bank0`` to ``u_bank3``
      - 23,000 each
+     - 13,683 each (``dir_bank_synthesis.rst``)
      - four ``fakeram_256x128``
    * - tracker partition
      - ``dir_tracker``
      - ``u_tracker``
      - 19,000
+     - 35,002 (``dir_tracker_placement.rst``, run 2)
      - two ``fakeram_32x46`` (payload and eviction queue)
    * - top
      - ``dir_top``
      - one
      - 11,000 of its own
+     - 7,270 of its own (``dir_top_placement.rst``)
      - none
 
-The bank partition is hardened once and placed four times in the same orientation. The tracker partition is hardened once. The top contains the interleave unit, the response merge, the ring node, the register crossing, the configuration registers, the BIST sequencer and the pipeline stations, and it integrates the five partitions. Each level has a sign-off configuration ``signoff/NAME.toml`` that includes the specification's limits in ``signoff/NAME.limits.toml``.
+The measured counts come from the run records in ``runs/`` named in the table. The bank partition is hardened once and placed four times in the same orientation. The tracker partition is hardened once. The top contains the interleave unit, the response merge, the ring node, the register crossing, the configuration registers, the BIST sequencer and the pipeline stations, and it integrates the five partitions. Each level has a sign-off configuration ``signoff/NAME.toml`` that includes the specification's limits in ``signoff/NAME.limits.toml``.
 
 The way count is the parameter ``WAYS`` of ``dir_bank`` (8), and it moves the size more than any other choice. Six to eight ways fit the four SRAMs of a bank. More than eight would need a fifth SRAM in each bank, which the count of 18 SRAMs excludes. A bank that comes out far from its estimate at ``WAYS`` = 8 changes the planned size rather than the way count.
+
+The bank was synthesized at six, seven and eight ways on the same RTL (``dir_bank_synthesis.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAYS``
+     - SRAMs
+     - cells
+   * - 6
+     - 3
+     - 11,218
+   * - 7
+     - 4
+     - 12,244
+   * - 8
+     - 4
+     - 13,683
+
+``WAYS`` stays at 8, the largest count that four SRAMs hold. At 8 ways the bank is 41% under its estimate of 23,000 cells. The count is reported as it is, and the bank is neither padded toward the estimate nor cut to fewer ways. Its area differs far less than its cell count, because an ASAP7 cell of this design averages about 0.14 um2 against the 0.1 um2 of the estimate (section Sizes and margins).
 
 Clocks, modes and corners
 -------------------------
@@ -245,7 +269,7 @@ A request outside the window gets status 8 and one with an unknown opcode status
 Reset
 ~~~~~
 
-A core reset loses the outstanding requests, tracker entries and credits. After the reset each bank writes state I with valid check bits to all 256 sets, in its four SRAMs at once, and ``ha_req_ready`` rises only after this clear. The response and M2S credit counts restart at their full values (16 and 16), and S2M headers that arrive during reset are ignored. Because the tracker reuses its tags from zero, a late device response to a request sent before the reset must never reach it, and the peers' channels must restart with the block. :doc:`integration` states these requirements.
+A core reset loses the outstanding requests, tracker entries and credits. After the reset each bank writes state I with valid check bits to all 256 sets, in its four SRAMs at once, and ``ha_req_ready`` rises only after this clear. The response and M2S credit counts restart at their full values (16 and 16), and S2M headers that arrive during reset are ignored. Because the tracker reuses its tags from zero, a late device response to a request sent before the reset must never reach it, and the peers' channels must restart with the block. A request whose response is lost at the reset may already have changed the entry and the device's meta-state. The protocol models found such a case, in which a hit that downgrades an owner loses its response after its line has been written to the device as Shared (:doc:`design_review`, item M1). The home agent therefore snoops every other cluster for each read left without a response. :doc:`integration` states these requirements.
 
 A ring reset alone resets the ring node and the ring side of the register crossing. The handshake is built so that a reset of either side leaves it consistent. Core traffic and register contents are not affected. The effect of each reset alone is given in :doc:`interface`, section Reset.
 
@@ -300,9 +324,9 @@ Each queue between the partitions is covered by credits, so no transfer is lost 
 
 Bank input queue. A slot returns to the interleave unit's count four cycles after its request entered the queue at the earliest, because the bank selects the request, registers ``req_credit``, the pulse crosses the strip, and the count takes it, one cycle each. A bank selects at most one host request every two cycles, so two slots are in this loop. Because ``ha_req_ready`` is a register and the bank of the next request is not known, two more slots must be kept in hand for the request in the port register and the one accepted at the edge where ready falls. Four slots therefore keep one bank busy. The other four absorb runs of requests to one bank and the cycles that fills and replays take, so that ready stays high at one request a cycle on interleaved traffic, where each bank is offered one request every four cycles.
 
-Tracker credits. Four tokens for each of four banks, each token covering two entries, make 32, the size of the tracker. An empty tracker can therefore give each bank its full count. A token spent on a miss is replaced about eight cycles after its operation was selected. The MISS message leaves at edge 6, the entry is allocated at edge 8, and a new token is then registered and crosses back to the bank. At one operation every two cycles, four tokens let a bank miss at its full rate while entries are free. An operation that sends nothing to the tracker keeps its token, so hits need none beyond the one held.
+Tracker credits. Four tokens for each of four banks, each token covering two entries, make 32, the size of the tracker. An empty tracker can therefore give each bank its full count. A token spent on a miss is replaced about eight cycles after its operation was selected. The MISS message leaves at edge 6, the entry is allocated at edge 8, and a new token is then registered and crosses back to the bank. At one operation every two cycles, four tokens let a bank miss at its full rate while entries are free. An operation that sends nothing to the tracker keeps its token, so hits need none beyond the one held. The count of entries must not fall below two for each credit, because credits held by an idle bank are not given back. With fewer entries a busy bank can wait for good, as the reference model showed with 6 entries and two credits for each of four banks (:doc:`design_review`, item M3).
 
-Tracker message queues. A token yields at most one message (MISS or PHIT), and each fill or replay yields exactly one (FILL_DONE, or the replay's RELEASE, MISS or PHIT). The tracker's queue for each bank is therefore ``BANK_TOKENS`` + ``BANK_FILL_SLOTS`` = 8 deep, which cannot overflow, so the message path needs no back-pressure.
+Tracker message queues. A token yields at most one message (MISS or PHIT), and each fill or replay yields exactly one (FILL_DONE, or the replay's RELEASE, MISS or PHIT). The tracker's queue for each bank is therefore ``BANK_TOKENS`` + ``BANK_FILL_SLOTS`` = 8 deep, which cannot overflow, so the message path needs no back-pressure. A queue only as deep as the tokens overflowed in the messages model (:doc:`design_review`, item M2).
 
 Fill slots. A fill or replay crosses from the tracker in one cycle and is selected ahead of host requests. Its answer leaves the bank at edge 6 of that operation, and the slot is freed when the tracker takes the answer from its queue, about eight cycles after the fill was sent. Four slots therefore keep a bank filling at its full rate. The fill rate of the block is in any case bounded by the ``ha_rsp`` port, because a fill is sent only after its response has been loaded.
 
@@ -364,19 +388,21 @@ A hit response leaves the bank at edge 6, passes the merge at edge 7 and is in t
    * - figure (testbench)
      - specification's limit
      - by design
-     - measured
+     - measured on the RTL
    * - ``host_req_per_kcycle``
      - at least 1,000
      - 1,000
-     - not yet measured (test=workload)
+     - 1,000 (``+test=workload``)
    * - ``m2s_latency_cycles``
      - at most 12
      - 10
-     - not yet measured (test=miss_latency)
+     - 10 on even and odd cycles (``+test=latency``)
    * - ``mbist_cycles``
      - at most 30,000
      - about 2,830 (estimate)
-     - not yet measured (test=mbist)
+     - 2,911 (``+test=mbist``)
+
+``mbist_cycles`` counts from the ring write that starts the test to the rise of ``ha_req_ready``, so it includes the drain, the clear and the ring transfer. ``BIST_CYCLES`` reads 2,825 in the same run. These figures come from the testbench on the RTL.
 
 Timing risks
 ------------
@@ -403,6 +429,33 @@ Timing risks
    * - ring ports at the ends of the strip
      - The ring ports are registered in the hub behind repeaters in the end margins and channels, within the 2.5 ns budget.
 
+Placed timing
+~~~~~~~~~~~~~
+
+Each level has been placed and timed with placement parasitics and ideal clocks. No clock tree had been built for these runs and nothing was routed, so the figures are estimates of the final timing. The top was timed on the partitions' views from placement. Hold is repaired after the clock tree, so the hold figures are those before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - setup WNS at SS, func
+     - hold WNS at FF
+   * - ``dir_bank``
+     - ``runs.rst``, bank run 6
+     - +0.015 ns
+     - -0.010 ns
+   * - ``dir_tracker``
+     - ``runs.rst``, tracker run 3
+     - 0.000 ns
+     - -0.009 ns
+   * - ``dir_top``
+     - ``runs.rst``, top run 5
+     - +0.358 ns
+     - -0.002 ns
+
+The setup figures are read in func mode, with ``scan_en`` held at 0. The top's paths from ``scan_en`` across the strip to the partitions' ``scan_en`` pins are shift paths, which sign-off times in shift mode at 10 ns. The flow's own SDC leaves ``scan_en`` free so that these paths get repaired, and the functional period then applies to them. They read -0.119 ns at SS only at that period, which no mode of sign-off applies to them.
+
 Memory test and scan
 --------------------
 
@@ -411,59 +464,77 @@ Memory test
 
 Each SRAM sits in a wrapper (``dir_sram_256x128`` or ``dir_sram_32x46``) that holds the macro and one 2:1 mux on its address, write data, write enable and chip enable. Each partition has one ``dir_mbist_ctrl``, which runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with solid backgrounds on all its SRAMs at once, one operation a cycle. It compares the data held in the partition's first functional read-data register two cycles after each read, so that register also loads in test. The controller's outputs are registers.
 
-March C- makes ten operations at each address. A bank's SRAMs have 256 addresses and take 2,560 cycles, and the tracker's have 32 and take 320. The five controllers start together, so the test takes 2,560 cycles, and the banks' clear of 256 cycles follows. With the last compares and the sequencer's handshakes, ``BIST_CYCLES`` should read about 2,830 (estimate), against the specification's 30,000.
+March C- makes ten operations at each address. A bank's SRAMs have 256 addresses and take 2,560 cycles, and the tracker's have 32 and take 320. The five controllers start together, so the test takes 2,560 cycles, and the banks' clear of 256 cycles follows. With the last compares and the sequencer's handshakes, ``BIST_CYCLES`` should read about 2,830 (estimate), against the specification's 30,000. It reads 2,825 in the testbench run ``+test=mbist``.
 
 The kit's behavioural models of the macros OR each write into the old word and start unknown, so they can neither clear a sharer bit nor pass March C-. All simulations therefore use the project's models in ``sim/``, which the sign-off configurations name.
 
 Scan
 ~~~~
 
-Flops are swapped from DFFHQN to SDFH after the floorplan, and clock gates take ``scan_en`` on their test enable. The chains are stitched after global placement, west to east by location. A chain stays inside one partition or the top region, holds at most 250 flops, and does not mix ``core_clk`` and ``ring_clk`` flops, so the top's ring flops form chains of their own. The ASAP7 SDFH has only a QN output, so the data inverts at every flop of a chain.
+Flops are swapped from DFFHQN to SDFH in the floorplan stage, and clock gates take ``scan_en`` on their test enable. The chains are stitched after global placement, west to east by location. A chain stays inside one partition or the top region, holds at most 250 flops, and does not mix ``core_clk`` and ``ring_clk`` flops, so the top's ring flops form a chain of their own. The four flops of the reset synchronizers and the first stage of each synchronizer in the register crossing stay plain flops, so that no chain ends on or passes through a crossing. The ASAP7 SDFH has only a QN output, so the data inverts at every flop of a chain.
 
-The chain count of each region is the flop count divided by 240, rounded up, and is fixed in ``rtl/dir_pkg.sv`` so that the ports in the RTL and the LEF agree. The ten flops below the limit of 250 let a region grow by 4% after the count was fixed. The counts below follow the estimated flop counts (a sixth of the cells) and are set from the flop counts of the first synthesis once it has run.
+The chain count of each region is its flop count at the first synthesis divided by 240, rounded up, and is fixed in ``rtl/dir_pkg.sv`` so that the ports in the RTL and the LEF agree. The ten flops below the limit of 250 let a region grow by 4% after the count was fixed.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - flops (estimate)
+     - flops (measured)
      - chains
+     - flops a chain
      - ``scan_in`` and ``scan_out`` index
    * - ``u_bank0``
      - 3,830
-     - 16 (``BANK_SCAN_CHAINS``)
-     - 0 to 15
+     - 3,187
+     - 14 (``BANK_SCAN_CHAINS``)
+     - 227 or 228
+     - 0 to 13
    * - ``u_bank1``
      - 3,830
-     - 16
-     - 16 to 31
+     - 3,187
+     - 14
+     - 227 or 228
+     - 14 to 27
    * - ``u_tracker``
      - 3,170
-     - 14 (``TRACKER_SCAN_CHAINS``)
-     - 32 to 45
+     - 6,444
+     - 27 (``TRACKER_SCAN_CHAINS``)
+     - 238 or 239
+     - 28 to 54
    * - top, ``core_clk``
      - 1,630
-     - 7 (``TOP_CORE_SCAN_CHAINS``)
-     - 46 to 52
+     - 1,896
+     - 8 (``TOP_CORE_SCAN_CHAINS``)
+     - 237
+     - 55 to 62
    * - top, ``ring_clk``
      - 200
+     - 183
      - 1 (``TOP_RING_SCAN_CHAINS``)
-     - 53
+     - 183
+     - 63
    * - ``u_bank2``
      - 3,830
-     - 16
-     - 54 to 69
+     - 3,187
+     - 14
+     - 227 or 228
+     - 64 to 77
    * - ``u_bank3``
      - 3,830
-     - 16
-     - 70 to 85
+     - 3,187
+     - 14
+     - 227 or 228
+     - 78 to 91
 
-The index order is the abutment order of the strip (``u_bank0``, ``u_bank1``, the hub, ``u_bank2``, ``u_bank3``), with the hub's tracker first and the top region second. The top has 86 chains in all (``SCAN_CHAINS``).
+The measured flop counts are those of ``dir_bank_placement.rst``, ``dir_tracker_placement.rst`` (run 2) and ``dir_top_placement.rst``. The top's other six flops are the four of the reset synchronizers and the two first stages of the crossing synchronizers. The index order is the abutment order of the strip (``u_bank0``, ``u_bank1``, the hub, ``u_bank2``, ``u_bank3``), with the hub's tracker first and the top region second, and the top's ``ring_clk`` chain after its ``core_clk`` chains. The top has 92 chains in all (``SCAN_CHAINS``).
+
+The counts first set from the estimates (16 chains a bank, 14 for the tracker and 7 for the top's core flops) were replaced by these. At the measured flop counts the tracker's 14 chains held 461 flops and the top's 7 held 271, over the limit, and ``scripts/check_floorplan.py`` reported both (``dir_tracker_placement.rst``, ``dir_top_placement.rst``).
 
 Floorplan
 ---------
 
-The block is a strip about 615 um long and 125 um tall (estimate), which lies between the home agent column to the north and the CXL controller to the south. One row of partitions runs west to east: ``u_bank0``, ``u_bank1``, the hub, ``u_bank2``, ``u_bank3``. The hub column holds the top region in its northern part, directly under the home agent ports, and ``u_tracker`` in its southern part, directly over the CXL ports. The top region contains the interleave unit, the merge, the ring node, the configuration registers, the BIST sequencer and the stations.
+The block is a strip 663.552 um long and 131.76 um tall in the flow's outline, five times as long as it is tall, which lies between the home agent column to the north and the CXL controller to the south. One row of partitions runs west to east: ``u_bank0``, ``u_bank1``, the hub, ``u_bank2``, ``u_bank3``. The hub column holds the top region in its northern part, directly under the home agent ports, and ``u_tracker`` in its southern part, directly over the CXL ports. The top region contains the interleave unit, the merge, the ring node, the configuration registers, the BIST sequencer and the stations.
 
 Channels between partitions hold repeaters only and are at most 12 um wide. A margin of at most 12 um at each end of the strip and along the north and south edges holds port buffers and repeaters only. Buses between partitions run on M6 and M7 over the partitions, with their repeaters in the channel between ``u_bank0`` and ``u_bank1`` and in the one between ``u_bank2`` and ``u_bank3``. The ring's wires cross the strip the same way.
 
@@ -491,9 +562,9 @@ Channels between partitions hold repeaters only and are at most 12 um wide. A ma
      - ``u_bank0`` and ``u_bank1`` pins
      - ``u_bank2`` and ``u_bank3`` pins
 
-A bank has 293 signal pins on its 128 um north edge, one every 0.44 um or about twelve M3 tracks. The tracker's west and east edges each carry 338 pins of two banks on 74 um, one every 0.22 um or between four and five M4 tracks, which makes them the densest pin edges of the design. Partition pins stay below the M5 supply straps, on M3 on the north and south edges and on M4 on the east and west edges.
+A bank has 293 signal pins on its 127.9 um north edge, one every 0.44 um or about twelve M3 tracks. The tracker's west and east edges each carry 338 pins of two banks on 97.2 um, one every 0.29 um or six M4 tracks, which makes them the densest pin edges of the design. Partition pins stay below the M5 supply straps, on M3 on the north and south edges and on M4 on the east and west edges.
 
-Inside a bank the four ``fakeram_256x128`` stand on the south edge in two facing pairs. The macro has all its signal pins on one long edge on M4, and one member of each pair is mirrored, so the pins of a pair face a column of way logic (SEC-DED, compare and encode) that serves both. The macros take 67 um of the bank's 128 um width and 84 um of its 121 um height. The two columns and the halos share the rest of the width, and control and port logic take the rows above the SRAMs. The bank's scan pins lie on the south edge under the columns. In the tracker the two ``fakeram_32x46`` stand with their pin edges toward the CAM.
+Inside a bank the four ``fakeram_256x128`` stand on the south edge in two facing pairs. The macro has all its signal pins on one long edge on M4, and one member of each pair is mirrored, so the pins of a pair face a column of way logic (SEC-DED, compare and encode) that serves both. The macros take 67 um of the bank's 125.8 um core width and 84 um of its 118.8 um core height. The two columns of way logic, 27.4 um wide between the pins of each pair, and the halos share the rest of the width, and control and port logic take the rows above the SRAMs (``dir_bank_placement.rst``). The bank's scan pins lie on the south edge under the columns. In the tracker the two ``fakeram_32x46`` face each other across the middle third of the core, where the CAM is placed, with their pins 34.8 um apart (``dir_tracker_placement.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +623,49 @@ The cell areas are estimated at 0.1 um2 a cell, with a sixth of the cells being 
      - 58 x 41
      - 51.9%
 
-All figures in this table are estimates. Sized on the area before the swap, the tracker and the top region would start near 59%. The first synthesis replaces the cell estimates, the outlines are sized again from the measured area after the swap, and the outline is fixed at RTL freeze. The run that measures each figure will be named here.
+All figures in this table are estimates. Sized on the area before the swap, the tracker and the top region would start near 59%. In the plan the row of partitions is 4 x 128 + 58 = 570 um long, and four channels and two end margins share the remaining 45 um of a 615 um strip. The hub stacks the top region (41 um) over the tracker (74 um) with a 6 um channel between them, as tall as a bank (121 um), and 2 um margins on the north and south edges give 125 um. The planned die is about 77,000 um2, of which the outlines take 68,600 um2.
 
-The row of partitions is 4 x 128 + 58 = 570 um long. Four channels and two end margins share the remaining 45 um of the 615 um strip, 7.5 um each on average. The hub stacks the top region (41 um) over the tracker (74 um) with a 6 um channel between them, as tall as a bank (121 um), and 2 um margins on the north and south edges give 125 um. The die is about 77,000 um2 (estimate), of which the outlines take 68,600 um2 and the channels and margins the rest.
+The first syntheses replaced the cell estimates, and the outlines that the flow uses (``flow/NAME/config.mk``) were sized again from the measured area after the swap. The outline is fixed at RTL freeze. The placed counts and areas include the buffers and repeaters that placement adds, and the top's include its port buffers. Four banks, the tracker and the top hold 98,006 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells placed
+     - cell area placed (um2)
+     - macros (um2)
+     - core (um)
+     - utilization at the floorplan
+     - utilization placed
+     - run
+   * - bank
+     - 13,823
+     - 2,331
+     - 5,618
+     - 125.766 x 118.8
+     - 53.1%
+     - 53.2%
+     - ``runs.rst``, bank run 6
+   * - tracker
+     - 34,605
+     - 5,093
+     - 136
+     - 104.328 x 95.04
+     - 52.6%
+     - 52.7%
+     - ``runs.rst``, tracker run 3
+   * - top's own logic
+     - 8,109
+     - 1,315
+     -
+     - 106.434 x 21.6 (fence in the hub)
+     - 53.0%
+     - 51.6% in the fence, read from the placed database, with 128 um2 of port buffers and repeaters outside it
+     - ``runs.rst``, top run 5
+
+The bank has 41% fewer cells than estimated, but they average about 0.17 um2 after the swap, so its core is only 3% smaller than planned. The tracker has 35,002 cells, 1.8 times its estimate, and its core of 9,915 um2 is 2.3 times the planned 4,280 um2. At the planned 58 um width it would be taller than the hub, so the tracker now sets the hub's width instead. Its core is 104.328 um wide and 95.04 um tall, and the top region is fenced above it against the north margin, 106.434 x 21.6 um, sized for 53% of its area after the swap. The top's own logic has 7,270 cells, 34% fewer than estimated, in 1,218 um2 after the swap, about the planned area.
+
+With their own margins of 1.08 um, a bank's outline is 127.926 x 120.96 um and the tracker's 106.488 x 97.2 um (``flow/dir_bank/config.mk``, ``flow/dir_tracker/config.mk``). The row of partitions is 4 x 127.926 + 106.488 = 618.2 um long. Four channels of 8.64 um and two end margins of 5.4 um, each within the 12 um allowed, make the strip 663.552 um long. The hub is as tall as a bank, with the tracker at its south edge and the top region against its north edge, and margins of 5.4 um on the north and south edges make the strip 131.76 um tall. The die is 87,430 um2, against the 77,000 um2 estimated.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -585,4 +696,4 @@ A budget is the external delay of a port, counted from the mean clock arrival at
      - 50%
      - 4,965 ps
 
-The block's share must also cover the 5% derate and the register's setup or clock-to-output time. The ring budget leaves the most room, which is what allows its ports to be registered in the hub rather than at the strip's ends.
+The block's share must also cover the 5% derate and the register's setup or clock-to-output time. The ring budget leaves the most room, which is what allows its ports to be registered in the hub rather than at the strip's ends. The budgets of the partitions' own ports, which leave 494 ps of the top's wiring for one crossing of the strip, are given in :doc:`integration`, section Partition budgets.

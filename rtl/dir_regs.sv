@@ -17,7 +17,7 @@ module dir_regs
   input  logic                          tracker_idle,
   input  logic [BANKS-1:0]              bank_ecc_corrected,
   input  logic [BANKS-1:0]              bank_ecc_uncorrectable,
-  input  logic                          s2m_dropped,
+  input  logic [1:0]                    s2m_dropped,
   input  logic                          request_error,
 
   input  logic [2:0]                    bist_state,

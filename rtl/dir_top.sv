@@ -73,7 +73,7 @@ module dir_top
   logic [RSP_BITS-1:0]                  tracker_rsp_data;
   logic [BANK_BITS-1:0]                 tracker_rsp_bank;
   logic                                 tracker_rsp_credit;
-  logic                                 tracker_s2m_dropped;
+  logic [1:0]                           tracker_s2m_dropped;
   logic                                 tracker_idle;
   logic                                 tracker_mbist_done;
   logic [1:0]                           tracker_mbist_pass;
@@ -85,7 +85,7 @@ module dir_top
   logic [BANKS-1:0]                     station_clearing;
   logic [BANKS-1:0]                     station_bank_done;
   logic [BANKS-1:0][3:0]                station_bank_pass;
-  logic                                 station_s2m_dropped;
+  logic [1:0]                           station_s2m_dropped;
   logic                                 station_tracker_idle;
   logic                                 station_tracker_done;
   logic [1:0]                           station_tracker_pass;
@@ -162,7 +162,7 @@ module dir_top
       station_req_credit        <= '0;
       station_ecc_corrected     <= '0;
       station_ecc_uncorrectable <= '0;
-      station_s2m_dropped       <= 1'b0;
+      station_s2m_dropped       <= '0;
     end else begin
       station_req_credit        <= bank_req_credit;
       station_ecc_corrected     <= bank_ecc_corrected;

@@ -48,7 +48,7 @@ module dir_tracker
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [WINDOW_BITS-1:0]         window_base,
-  output logic                           s2m_dropped,
+  output logic [1:0]                     s2m_dropped,
   output logic                           idle,
 
   input  logic                           mbist_start,
@@ -70,7 +70,6 @@ module dir_tracker
   localparam int BANK_COUNT_BITS   = 3;
   localparam int M2S_CREDIT_BITS   = 5;
   localparam int MERGE_CREDIT_BITS = 3;
-  localparam int DROP_BITS         = 4;
   localparam int PAYLOAD_BITS      = 2 + CLUSTER_BITS + HOST_TAG_BITS;
   localparam int SRAM_WIDTH        = 46;
 
@@ -1417,28 +1416,15 @@ module dir_tracker
   end
 
   // dropped headers and idle
-  logic [DROP_BITS-1:0] drop_count;
-  logic [DROP_BITS:0]   drop_total;
-  logic                 s2m_dropped_q;
-  logic                 idle_q;
-
-  assign drop_total = {1'b0, drop_count}
-                      + (DROP_BITS+1)'(ndr_valid_q && !(|ndr_decode))
-                      + (DROP_BITS+1)'(drs_valid_q && !(|drs_decode));
+  // an NDR and a DRS header can both be dropped in one cycle, so the count goes out whole
+  logic [1:0] s2m_dropped_q;
+  logic       idle_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      drop_count    <= '0;
-      s2m_dropped_q <= 1'b0;
+      s2m_dropped_q <= '0;
     end else begin
-      s2m_dropped_q <= drop_total != '0;
-      if (drop_total == '0) begin
-        drop_count <= '0;
-      end else if (drop_total > (DROP_BITS+1)'({DROP_BITS{1'b1}})) begin
-        drop_count <= {DROP_BITS{1'b1}};
-      end else begin
-        drop_count <= DROP_BITS'(drop_total - 1'b1);
-      end
+      s2m_dropped_q <= 2'(ndr_valid_q && !(|ndr_decode)) + 2'(drs_valid_q && !(|drs_decode));
     end
   end
 
