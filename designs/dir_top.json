@@ -77,7 +77,8 @@
       "+test=backpressure +seed=2",
       "+test=ecc",
       "+test=reset +seed=3",
-      "+test=errors"
+      "+test=errors",
+      "+test=s2m_burst"
     ]
   },
   "spec": "doc/interface.rst",

@@ -94,3 +94,23 @@ reason = "request and acknowledge of the four-phase register crossing, each thro
 scheme = "qualified"
 from = ["u_reg_crossing.held_*", "u_reg_crossing.answer_*"]
 reason = "request and answer words held still from before the request or acknowledge rises until the handshake ends"
+
+[[coverage.exclude]]
+module = "dir_bist_seq"
+text = ["default: begin"]
+reason = "the state register is only ever loaded with the codes 0 to 4, so no input reaches the other three codes"
+
+[[coverage.exclude]]
+module = "dir_bist_seq"
+text = ["if (cycles != '1) begin"]
+reason = "cycles counts only while the memory test and the clear after it run, which always end after about 2,830 cycles, far short of the 65,535 that saturate it"
+
+[[coverage.exclude]]
+module = "dir_mbist_ctrl"
+text = ["read_data[k] != {DATA_BITS{check_value[2]}}"]
+reason = "a read mismatch needs a faulty memory, and the SRAM simulation models have no faults, nor does any functional port reach a macro while the test mux is switched"
+
+[[coverage.exclude]]
+module = "dir_bank_update"
+text = ["end else if (unused != '0) begin"]
+reason = "every read that hits or installs a way leaves at least one other way with its not-recently-used bit set, and fills, notices and repairs never clear the bits, so a set with no free way always has a bit set"

@@ -19,6 +19,14 @@ package dir_tb_pkg;
     logic [63:0]              accept_cycle;
   } request_t;
 
+  // a request with the cycle of its response
+  typedef struct packed {
+    request_t            request;
+    logic [3:0]          status;
+    logic [CLUSTERS-1:0] snoop;
+    logic [63:0]         cycle;
+  } answered_t;
+
   // device answers and the M2S record
   typedef struct packed {
     logic        is_drs;
@@ -185,6 +193,8 @@ package dir_tb_pkg;
   int unsigned rsp_uncredited = 0;
   logic [63:0] last_response_latency = '0;
   request_t last_response_request = '0;
+  answered_t answered_log [$];
+  bit ecc_injected = 1'b0;
   int unsigned request_watchdog_cycles = 20000;
 
   localparam int CREDIT_PROMPT = 0;
@@ -272,6 +282,7 @@ package dir_tb_pkg;
     request = pending[response.host_tag];
     last_response_request = request;
     last_response_latency = core_cycle - request.accept_cycle;
+    answered_log.push_back('{request, response.status, response.snoop, core_cycle});
     who = $sformatf("%s of line %h by cluster %0d (host tag %h)", opcode_name(request.opcode),
                     request.line, request.cluster, request.host_tag);
     if (response.cluster != request.cluster) begin
@@ -488,6 +499,19 @@ package dir_tb_pkg;
       end
     end
     return meta;
+  endfunction
+
+  // latest response to a cluster's request for a line
+  function automatic answered_t answer_of(line_t line, int cluster);
+    answered_t found;
+    found = '0;
+    for (int i = answered_log.size() - 1; i >= 0; i--) begin
+      if (answered_log[i].request.line == line && answered_log[i].request.cluster == cluster[CLUSTER_BITS-1:0]) begin
+        return answered_log[i];
+      end
+    end
+    fail($sformatf("no response to cluster %0d for line %h", cluster, line));
+    return found;
   endfunction
 
   function automatic int tag_of_line(line_t line);

@@ -117,50 +117,62 @@ module dir_top_tb;
   end
 
   // core reset rules
-  int          core_reset_edges;
-  int          since_release;
+  // ready is first sampled high at this edge after core_rst_n rises: two synchronizer stages, the partition reset
+  // copy, the 256-set clear, the clearing station, the sequencer and the ready register, and the sampling edge
+  localparam int READY_AFTER_RESET = 2 + 1 + SETS + 3 + 1;
+
   logic        ready_risen;
   logic [63:0] first_ready_cycle;
+  logic [63:0] assert_cycle;
+  logic [63:0] release_cycle;
+  int          since_release;
 
   initial begin
-    core_reset_edges = 0;
-    since_release = 0;
     ready_risen = 1'b0;
     first_ready_cycle = '0;
+    assert_cycle = '0;
+    release_cycle = '0;
+    since_release = 0;
+  end
+
+  // both ends of a reset are taken from the pin, because a pulse shorter than a cycle also resets the core
+  always @(negedge core_rst_n) begin
+    assert_cycle = core_cycle;
+    ready_risen = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    release_cycle = core_cycle;
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_reset_edges++;
-      since_release = 0;
-      ready_risen = 1'b0;
-      if (core_reset_edges > 2 && (ha_req_ready || ha_rsp_valid || cxl_m2s_req_valid)) begin
-        fail($sformatf("ready %b, ha_rsp_valid %b, cxl_m2s_req_valid %b while the core is in reset",
-                       ha_req_ready, ha_rsp_valid, cxl_m2s_req_valid));
+      if (core_cycle - assert_cycle >= 1 && (ha_req_ready || ha_rsp_valid)) begin
+        fail($sformatf("ready %b, ha_rsp_valid %b while the core is in reset", ha_req_ready, ha_rsp_valid));
+      end
+      if (core_cycle - assert_cycle >= 2 && cxl_m2s_req_valid) begin
+        fail("cxl_m2s_req_valid while the core is in reset");
+      end
+    end else if (!ready_risen) begin
+      since_release = int'(core_cycle - release_cycle) + 1;
+      if (core_cycle - assert_cycle >= 2 && (ha_rsp_valid || cxl_m2s_req_valid)) begin
+        fail("valid output after core reset before the directory was cleared");
+      end
+      if (core_cycle - assert_cycle >= 1 && ha_req_ready === 1'b1) begin
+        ready_risen = 1'b1;
+        first_ready_cycle = core_cycle;
+        if (since_release != READY_AFTER_RESET) begin
+          fail($sformatf("ha_req_ready first sampled high at edge %0d after core reset, expected edge %0d",
+                         since_release, READY_AFTER_RESET));
+        end
       end
     end else begin
-      core_reset_edges = 0;
-      since_release++;
-      if (!ready_risen) begin
-        if (ha_rsp_valid || cxl_m2s_req_valid) begin
-          fail("valid output after core reset before the directory was cleared");
-        end
-        if (ha_req_ready === 1'b1) begin
-          ready_risen = 1'b1;
-          first_ready_cycle = core_cycle;
-          if (since_release < SETS) begin
-            fail($sformatf("ha_req_ready rose %0d cycles after core reset, before the clear of %0d sets",
-                           since_release, SETS));
-          end
-        end
-      end else begin
-        // only a four-state simulator can see these
-        if ($isunknown({ha_req_ready, ha_rsp_valid, cxl_m2s_req_valid, ring_out_valid})) begin
-          fail("unknown value on a control output after reset");
-        end
-        if ((ha_rsp_valid && $isunknown(ha_rsp_data)) || (cxl_m2s_req_valid && $isunknown(cxl_m2s_req_data))) begin
-          fail("unknown value on valid output data");
-        end
+      // only a four-state simulator can see these
+      if ($isunknown({ha_req_ready, ha_rsp_valid, cxl_m2s_req_valid, ring_out_valid})) begin
+        fail("unknown value on a control output after reset");
+      end
+      if ((ha_rsp_valid && $isunknown(ha_rsp_data)) || (cxl_m2s_req_valid && $isunknown(cxl_m2s_req_data))) begin
+        fail("unknown value on valid output data");
       end
     end
   end
@@ -313,6 +325,17 @@ module dir_top_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // a pulse that ends before the next clock edge, with nothing outstanding
+  task automatic core_pulse(real width_ns);
+    step();
+    #(core_period_ns * 0.1);
+    core_rst_n = 1'b0;
+    home_reset();
+    device_reset();
+    #(width_ns);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic ring_reset(int ring_cycles);
     @(posedge ring_clk);
     #1.3;
@@ -459,10 +482,19 @@ module dir_top_tb;
       "ecc":          test_ecc();
       "reset":        test_reset();
       "errors":       test_errors();
+      "s2m_burst":    test_s2m_burst();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_quiet();
+
+    // counters of events that the run did not cause
+    if (!ecc_injected) begin
+      check_register(REG_ECC_CORRECTED, 32'hffff, 0);
+      check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
+    end
+    check_register(REG_S2M_DROPPED, 32'hffff, 0);
+
     ring.drain();
     if (pending.size() != 0 || answers.size() != 0) begin
       fail($sformatf("%0d requests and %0d device answers left at the end", pending.size(), answers.size()));

@@ -91,6 +91,17 @@ task automatic test_latency();
     end
   end
 
+  section("hits on two sets of one bank");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    access(HA_RD_SHARED, 1, make_line(bank, 30, 2), RSP_DEVICE, '0);
+    access(HA_RD_SHARED, 1, make_line(bank, 31, 2), RSP_DEVICE, '0);
+  end
+  for (int bank = 0; bank < BANKS; bank++) begin
+    for (int gap = 1; gap <= 6; gap++) begin
+      hit_pair(bank, gap);
+    end
+  end
+
   section("hit table");
   line = make_line(1, 20, 1);
   access(HA_RD_SHARED, 4, line, RSP_DEVICE, '0);
@@ -155,8 +166,43 @@ task automatic test_latency();
   access(HA_RD_OWN, 3, line, RSP_DIRECTORY, all_but(3));
 endtask
 
+// two hits that change nothing, on two sets of one bank, accepted gap cycles apart
+task automatic hit_pair(int bank, int gap);
+  line_t       first;
+  line_t       second;
+  answered_t   one;
+  answered_t   two;
+  logic [63:0] start;
+  logic [63:0] expected;
+
+  first = make_line(bank, 30, 2);
+  second = make_line(bank, 31, 2);
+  wait_cycles(12);
+  start = core_cycle + 2;
+  queue_request(HA_RD_SHARED, 1, first, 1'b1, RSP_DIRECTORY, '0, start);
+  queue_request(HA_RD_SHARED, 1, second, 1'b1, RSP_DIRECTORY, '0, start + 64'(gap));
+  wait_answered();
+  one = answer_of(first, 1);
+  two = answer_of(second, 1);
+  if (two.request.accept_cycle - one.request.accept_cycle != 64'(gap)) begin
+    fail($sformatf("bank %0d: requests accepted %0d cycles apart, the step needs %0d", bank,
+                   two.request.accept_cycle - one.request.accept_cycle, gap));
+  end
+
+  // a bank starts an operation at most every second cycle, and at once when nothing holds it
+  expected = two.request.accept_cycle + 9;
+  if (expected < one.cycle + 2) begin
+    expected = one.cycle + 2;
+  end
+  if (one.cycle - one.request.accept_cycle != 9 || two.cycle != expected) begin
+    fail($sformatf("bank %0d, hits %0d cycles apart on two sets: responses after %0d and %0d edges, expected 9 and %0d",
+                   bank, gap, one.cycle - one.request.accept_cycle, two.cycle - two.request.accept_cycle,
+                   expected - two.request.accept_cycle));
+  end
+endtask
+
 // memory test over the ring
-task automatic run_mbist(bit restart, output int unsigned cycles, output logic [31:0] counted);
+task automatic run_mbist(bit restart, bit ring_cut, output int unsigned cycles, output logic [31:0] counted);
   logic [63:0] start;
   logic [31:0] status;
   logic [31:0] done;
@@ -181,6 +227,11 @@ task automatic run_mbist(bit restart, output int unsigned cycles, output logic [
     end
     if (restart && status[2:0] == 3'd2 && previous[2:0] != 3'd2) begin
       write_register(REG_BIST_CONTROL, 32'd1);
+    end
+    // the node leaves reset two ring cycles after the pin, through its synchronizer
+    if (ring_cut && status[2:0] == 3'd2 && previous[2:0] != 3'd2) begin
+      ring_reset(6);
+      repeat (2) @(posedge ring_clk);
     end
     previous = status;
     accepted_before = accepted_count;
@@ -224,10 +275,12 @@ task automatic test_mbist();
   logic [31:0] counted;
   logic [31:0] idle_counted;
   logic [31:0] errors;
+  logic [31:0] status;
+  int          polls;
   line_t       line;
 
   section("memory test, idle");
-  run_mbist(1'b0, cycles, idle_counted);
+  run_mbist(1'b0, 1'b0, cycles, idle_counted);
   $display("FIGURE mbist_cycles %0d", cycles);
   if (cycles > 30000) begin
     fail("memory test above the specification's 30000 core cycles");
@@ -252,7 +305,7 @@ task automatic test_mbist();
     run_traffic(3000);
     begin
       wait_cycles(600);
-      run_mbist(1'b1, cycles, counted);
+      run_mbist(1'b1, 1'b0, cycles, counted);
       if (counted > idle_counted + idle_counted / 4) begin
         fail($sformatf("BIST_CYCLES %0d under traffic against %0d idle: a start while running was not ignored",
                        counted, idle_counted));
@@ -262,6 +315,32 @@ task automatic test_mbist();
   request_gap_percent = 0;
   wait_quiet();
   check_register(REG_REQUEST_ERRORS, 32'hffff, errors);
+
+  section("core reset during a memory test");
+  write_register(REG_BIST_CONTROL, 32'd1);
+  status = '0;
+  polls = 0;
+  while (status[2:0] != 3'd2 && polls < 50) begin
+    read_register(REG_BIST_STATUS, status);
+    polls++;
+  end
+  if (status[2:0] != 3'd2) begin
+    fail($sformatf("BIST_STATUS %h, the memory test did not start", status));
+  end
+  core_reset(10);
+  wait_ready();
+  check_register(REG_BIST_STATUS, 32'h1f, 32'h0);
+  check_register(REG_BIST_DONE, 32'h3_ffff, 32'h0);
+  check_register(REG_BIST_PASS, 32'h3_ffff, 32'h0);
+  check_register(REG_BIST_CYCLES, 32'hffff, 32'h0);
+  line = make_line(1, 8, 7);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  access(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
+
+  section("ring reset during a memory test");
+  run_mbist(1'b0, 1'b1, cycles, counted);
+  access(HA_RD_OWN, 3, line, RSP_DEVICE, all_but(3));
+  access(HA_RD_SHARED, 4, line, RSP_DIRECTORY, bit_of(3));
 endtask
 
 // colliding requests
@@ -390,6 +469,108 @@ task automatic test_collide();
   section("case 2: held hit response ahead of a device response");
   held_hit_ahead(50, 3);
   held_hit_ahead(51, 2);
+
+  section("parked requests of two lines in one bank replayed together");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    parked_replays(bank, 52, 1'b0);
+    parked_replays(bank, 54, 1'b1);
+  end
+
+  section("parked requests behind the eviction of their P way");
+  parked_behind_eviction(1, 60);
+endtask
+
+// requests that find P on two lines of one bank, replayed as the lines fill in either order; a request that
+// could not yet take a tracker credit may hit after the fill instead, which the order rule allows
+task automatic parked_replays(int bank, int set, bit reverse);
+  line_t lines [2];
+
+  for (int i = 0; i < 2; i++) begin
+    lines[i] = make_line(bank, set + i, 900);
+    hold_line[lines[i]] = 1'b1;
+    expect_request(HA_RD_SHARED, 1, lines[i], RSP_DEVICE, '0);
+  end
+  for (int i = 0; i < 2; i++) begin
+    wait_m2s(M2S_MEM_RD, lines[i]);
+  end
+  plain_request(HA_RD_OWN, 2, lines[0]);
+  plain_request(HA_RD_SHARED, 3, lines[0]);
+  plain_request(HA_RD_OWN, 7, lines[1]);
+  plain_request(HA_RD_OWN, 4, lines[0]);
+  plain_request(HA_RD_OWN, 8, lines[1]);
+  plain_request(HA_RD_SHARED, 5, lines[0]);
+  plain_request(HA_RD_SHARED, 9, lines[1]);
+  plain_request(HA_RD_SHARED, 6, lines[0]);
+
+  // misses that complete in the other banks free the entries that the parked requests need
+  for (int i = 0; i < 24; i++) begin
+    plain_request(HA_RD_SHARED, 10, make_line((bank + 1 + i % 3) % BANKS, 120 + i / 3, 2000 + 100 * bank + set));
+  end
+  wait_cycles(400);
+  if (pending.size() != 10) begin
+    fail($sformatf("%0d requests outstanding while two lines are pending, expected 10", pending.size()));
+  end
+  for (int i = 0; i < 2; i++) begin
+    hold_line.delete(lines[reverse ? 1 - i : i]);
+    wait_cycles(1);
+  end
+  wait_answered(3000);
+  for (int i = 0; i < 2; i++) begin
+    if (count_m2s(M2S_MEM_RD, lines[i]) != 1) begin
+      fail($sformatf("line %h: %0d MemRd, expected one", lines[i], count_m2s(M2S_MEM_RD, lines[i])));
+    end
+  end
+endtask
+
+// the P way of a line with parked requests loses its way before the MemRd returns
+task automatic parked_behind_eviction(int bank, int set);
+  line_t       line;
+  int          first_record;
+  int          found;
+  logic [3:0]  opcodes [3];
+  logic [1:0]  metas [3];
+
+  fill_set(bank, set, 600, DIRECTORY_WAYS, 1);
+  line = make_line(bank, set, 700);
+  hold_line[line] = 1'b1;
+  first_record = m2s_log.size();
+  expect_request(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_RD, line);
+  expect_request(HA_RD_OWN, 2, line, RSP_DEVICE, all_but(2));
+  expect_request(HA_RD_SHARED, 3, line, RSP_DIRECTORY, bit_of(2));
+  wait_cycles(30);
+
+  // ways 1 to 6 go next, then the P way of the line, which has the only not-recently-used bit left
+  for (int i = 1; i <= 7; i++) begin
+    access(HA_RD_SHARED, 4, make_line(bank, set, 710 + i), RSP_DEVICE, '0);
+  end
+  if (count_m2s(M2S_MEM_INV, line) != 0) begin
+    fail("an evicted P way was written before its MemRd returned");
+  end
+  hold_line.delete(line);
+  wait_answered(3000);
+
+  // MemRd, then the eviction with the state the fill would have written, then the replayed RdOwn
+  found = 0;
+  for (int i = first_record; i < m2s_log.size(); i++) begin
+    if (m2s_log[i].line == line) begin
+      if (found < 3) begin
+        opcodes[found] = m2s_log[i].opcode;
+        metas[found] = m2s_log[i].meta_value;
+      end
+      found++;
+    end
+  end
+  if (found != 3 || opcodes[0] != M2S_MEM_RD || opcodes[1] != M2S_MEM_INV || metas[1] != META_SHARED
+      || opcodes[2] != M2S_MEM_RD) begin
+    fail($sformatf("line %h: %0d M2S requests, expected MemRd, MemInv Shared and MemRd", line, found));
+  end
+  for (int i = 1; i <= 6; i++) begin
+    if (count_m2s(M2S_MEM_INV, make_line(bank, set, 600 + i)) != 1) begin
+      fail($sformatf("way %0d of set %0d was written %0d times", i, set,
+                     count_m2s(M2S_MEM_INV, make_line(bank, set, 600 + i))));
+    end
+  end
 endtask
 
 // hit response held behind a later miss
@@ -564,6 +745,7 @@ task automatic arm_injection(int bank, int bits);
   logic [31:0] value;
   int          polls;
   write_register(REG_ECC_INJECT, (bank << 2) | bits);
+  ecc_injected = 1'b1;
   polls = 0;
   value = 32'd3;
   while (value[1:0] != 0 && polls < 20) begin
@@ -581,6 +763,36 @@ task automatic test_ecc();
 
   device_latency_min = 6;
   device_latency_max = 6;
+
+  // every tag bit but one set with every sharer bit, then one tag bit with one sharer bit, in every way
+  section("dense and sparse entries with no injection");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+      line = make_line(bank, 94, 21'h1f_ffff ^ (1 << way));
+      device_meta[line] = META_ANY;
+      access(HA_RD_SHARED, 1, line, RSP_DEVICE, all_but(1));
+      access(HA_RD_OWN, 4 * way + 3, make_line(bank, 95, 1 << (way + 13)), RSP_DEVICE, '0);
+    end
+    for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+      access(HA_RD_SHARED, 1, make_line(bank, 94, 21'h1f_ffff ^ (1 << way)), RSP_DIRECTORY, '0);
+      access(HA_RD_SHARED, 4 * way + 3, make_line(bank, 95, 1 << (way + 13)), RSP_DIRECTORY, '0);
+    end
+  end
+  check_register(REG_ECC_CORRECTED, 32'hffff, 0);
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
+
+  section("ECC_INJECT with no error selected");
+  write_register(REG_ECC_INJECT, 32'hc);
+  check_register(REG_ECC_INJECT, 32'hf, 32'hc);
+  for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+    access(HA_RD_OWN, 2, make_line(3, 94, 21'h1f_ffff ^ (1 << way)), RSP_DIRECTORY, all_but(2));
+    access(HA_RD_SHARED, 2, make_line(3, 94, 21'h1f_ffff ^ (1 << way)), RSP_DIRECTORY, '0);
+  end
+  check_register(REG_ECC_INJECT, 32'hf, 32'hc);
+  write_register(REG_ECC_INJECT, 32'h0);
+  check_register(REG_ECC_INJECT, 32'hf, 32'h0);
+  check_register(REG_ECC_CORRECTED, 32'hffff, 0);
+  check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
 
   section("single-bit error");
   line = make_line(1, 90, 600);
@@ -703,6 +915,21 @@ task automatic test_reset();
   m2s_credit_mode = CREDIT_PROMPT;
   wait_quiet();
 
+  section("core reset pulse shorter than a cycle");
+  line = make_line(2, 150, 5);
+  access(HA_RD_SHARED, 1, line, RSP_DEVICE, '0);
+  set_window(15'h15);
+  core_pulse(core_period_ns * 0.3);
+  window_base = '0;
+  expect_request(HA_RD_SHARED, 2, line, RSP_DEVICE, all_but(2));
+  wait_answered();
+  if (last_response_request.accept_cycle != first_ready_cycle) begin
+    fail($sformatf("the first request after the pulse was accepted at cycle %0d, ready rose at %0d",
+                   last_response_request.accept_cycle, first_ready_cycle));
+  end
+  check_register(REG_WINDOW_BASE, 32'h7fff, 32'h0);
+  wait_quiet();
+
   section("R4, case 4: P entry and MemRd across a core reset");
   core_reset(10);
   wait_ready();
@@ -814,6 +1041,7 @@ task automatic test_errors();
   logic [31:0] value;
   logic [1:0]  status;
   int          tag;
+  int unsigned responses;
 
   device_latency_min = 6;
   device_latency_max = 6;
@@ -900,4 +1128,60 @@ task automatic test_errors();
   check_register(REG_REQUEST_ERRORS, 32'hffff, 0);
   set_window(15'h0);
   check_register(REG_STATUS, 32'hf, 32'hd);
+
+  section("error burst with response credits withheld");
+  wait_quiet();
+  rsp_credit_mode = CREDIT_HOLD;
+  responses = response_count;
+  for (int i = 0; i < 24; i++) begin
+    line = make_line(i % BANKS, 73, i);
+    if (i % 3 == 0) begin
+      line[45:31] = 15'h1;
+      plain_request(HA_RD_SHARED, 7, line);
+    end else begin
+      plain_request(4'h8 + 4'(i % 8), 7, line);
+    end
+  end
+  wait_cycles(150);
+  if (response_count - responses != HA_RSP_CREDITS) begin
+    fail($sformatf("%0d responses with credits withheld, expected %0d", response_count - responses, HA_RSP_CREDITS));
+  end
+  rsp_credit_mode = CREDIT_PROMPT;
+  wait_answered(2000);
+  check_register(REG_REQUEST_ERRORS, 32'hffff, 24);
+
+  section("errors between hits on every bank");
+  for (int i = 0; i < 8; i++) begin
+    access(HA_RD_SHARED, 8, make_line(i % BANKS, 74 + i / BANKS, 5), RSP_DEVICE, '0);
+  end
+  rsp_credit_mode = CREDIT_RANDOM;
+  rsp_credit_percent = 30;
+  for (int i = 0; i < 48; i++) begin
+    if (i % 2 == 0) begin
+      expect_request(HA_RD_SHARED, 8 + i / 16, make_line((i / 2) % BANKS, 74 + (i / 8) % 2, 5), RSP_DIRECTORY, '0);
+    end else begin
+      plain_request(4'h0, 9, make_line(i % BANKS, 75, 6 + i));
+    end
+  end
+  wait_answered();
+  rsp_credit_mode = CREDIT_PROMPT;
+  check_register(REG_REQUEST_ERRORS, 32'hffff, 48);
+  write_register(REG_REQUEST_ERRORS, 0);
+endtask
+
+// an NDR and a DRS header in each of 24 cycles, every one naming no entry
+task automatic test_s2m_burst();
+  section("burst of S2M headers that name no entry");
+  for (int i = 0; i < 24; i++) begin
+    s2m_inject.push_back({1'b1, DRS_MEM_DATA, META_FIELD_STATE, META_ANY, 16'(40 + i), 9'd0});
+    s2m_inject.push_back({1'b0, NDR_CMP, META_FIELD_STATE, META_ANY, 16'(100 + i), 9'd0});
+  end
+  wait_injected();
+  wait_cycles(80);
+  check_register(REG_S2M_DROPPED, 32'hffff, 48);
+  write_register(REG_S2M_DROPPED, 0);
+
+  // the directory still answers
+  access(HA_RD_SHARED, 1, make_line(1, 5, 5), RSP_DEVICE, '0);
+  access(HA_RD_SHARED, 2, make_line(1, 5, 5), RSP_DIRECTORY, '0);
 endtask
