@@ -9,7 +9,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all place ci ci-flow ci-early check-floorplan abstracts clean-ci
+.PHONY: all place final ci ci-flow ci-early check-floorplan abstracts clean-ci
 
 all: place
 
@@ -20,9 +20,15 @@ $(1)-%:
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# through placement, partitions first
-place: dir_bank-place dir_tracker-place abstracts
+# through placement, partitions first, the top on the partitions' placed views
+place: dir_bank-place dir_tracker-place
+	$(MAKE) abstracts VIEW_STAGE=3_place
 	$(MAKE) dir_top-place
+
+# every level to GDS, the top on the partitions' routed views
+final: dir_bank-finish dir_tracker-finish
+	$(MAKE) abstracts
+	$(MAKE) dir_top-finish
 
 # partition views for the top
 # Each corner is written in a session of its own, because with several loaded the fast view
@@ -122,9 +128,9 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 # tests: the bench at every level, mutants, the reference model, the ring chain bench,
 # dir_bank through placement with its gates, and --early on every level
 SIGNOFF_J ?= 4
-TESTS = bench-dir_top bench-dir_bank bench-dir_tracker mutants model-test ring-chain check-reset-x ci
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain check-reset-x ci
 
-.PHONY: test bench mutants model model-test ring-chain
+.PHONY: test bench coverage mutants model model-test ring-chain
 
 # the two Murphi models, outside CI, each within five minutes
 model:
@@ -136,6 +142,9 @@ test:
 bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(SIGNOFF_J)
+
+coverage:
+	signoff run signoff/dir_top.toml --only coverage --out build/signoff/dir_top.coverage -j $(SIGNOFF_J)
 
 mutants:
 	signoff run signoff/dir_top.toml --only mutants --out build/signoff/dir_top.mutants -j $(NUM_CORES)
