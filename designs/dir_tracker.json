@@ -59,7 +59,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tracker",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=mbist",
+      "+test=collide",
+      "+test=tracker_full",
+      "+test=backpressure +seed=2",
+      "+test=ecc",
+      "+test=reset +seed=3",
+      "+test=errors",
+      "+test=s2m_burst"
     ]
   },
   "spec": "doc/interface.rst",

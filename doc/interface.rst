@@ -364,7 +364,7 @@ An S2M header whose Tag does not name a tracker entry that waits for that kind o
 Reset
 -----
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous at the ports and pass two-stage synchronizers in their own domains. The top registers the synchronized core reset once for its own logic and once for each partition, so every core register leaves reset at the same edge.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the ports and pass two-stage synchronizers in their own domains. The top registers the synchronized core reset once for its own logic and once for each partition, and gates each copy with the synchronizer's output, so every core register enters reset at the same edge and leaves it at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ Reset
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Every core register is reset: outstanding requests, tracker entries, credits, counters, the window base and the memory test result are lost. ``ha_req_ready`` and ``ha_rsp_valid`` are low from the first edge at which the synchronized reset is asserted, and ``cxl_m2s_req_valid`` from the edge after, because the tracker takes a registered copy of the reset. S2M headers and credit pulses are ignored while the core domain is in reset. After reset each bank writes state I with valid check bits to all 256 sets (256 cycles), and ``ha_req_ready`` rises after that: it is first sampled high at the 263rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The credit counts restart at their initial values. A ring request already taken by the node is carried out after the reset ends.
+     - Every core register is reset: outstanding requests, tracker entries, credits, counters, the window base and the memory test result are lost. ``ha_req_ready``, ``ha_rsp_valid`` and ``cxl_m2s_req_valid`` are low from the first edge at which the synchronized reset is asserted. S2M headers and credit pulses are ignored while the core domain is in reset. After reset each bank writes state I with valid check bits to all 256 sets (256 cycles), and ``ha_req_ready`` rises after that: it is first sampled high at the 263rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The credit counts restart at their initial values. A ring request already taken by the node is carried out after the reset ends.
    * - ``ring_rst_n`` alone
      - The ring node and the ring side of the register crossing are reset. Ring packets arriving while ring reset is asserted, and in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises, are dropped, and ``ring_out_valid`` is low meanwhile. Core traffic and register contents are not affected. A register request in progress is abandoned, and its write, if any, is either done or not.
    * - both

@@ -45,6 +45,9 @@ module dir_top
 
   logic core_sync_rst_n;
   logic ring_sync_rst_n;
+  logic top_reset_copy;
+  logic [BANKS-1:0] bank_reset_copy;
+  logic tracker_reset_copy;
   logic top_rst_n;
   logic [BANKS-1:0] bank_rst_n;
   logic tracker_rst_n;
@@ -141,20 +144,27 @@ module dir_top
   // that each can be placed next to its load
   (* keep *)
   always_ff @(posedge core_clk) begin
-    top_rst_n <= core_sync_rst_n;
+    top_reset_copy <= core_sync_rst_n;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      bank_rst_n[b] <= core_sync_rst_n;
+      bank_reset_copy[b] <= core_sync_rst_n;
     end
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    tracker_rst_n <= core_sync_rst_n;
+    tracker_reset_copy <= core_sync_rst_n;
   end
+
+  // A reset reaches every copy's load at once through the synchronizer, so no
+  // register runs on the copy's unknown power-up value for the first edge.
+  // Release still comes from the copy, one edge after the synchronizer.
+  assign top_rst_n     = top_reset_copy & core_sync_rst_n;
+  assign bank_rst_n    = bank_reset_copy & {BANKS{core_sync_rst_n}};
+  assign tracker_rst_n = tracker_reset_copy & core_sync_rst_n;
 
   // stations for partition outputs read by the top
   always_ff @(posedge core_clk) begin

@@ -51,3 +51,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[0]", "rsp_data[1]", "rsp_data[2]", "rsp_data[3]"]
+reason = "a bank answers only from the directory, so the status field of its responses is always 0"
+
+[[retimed]]
+registers = ["update_target"]
+reason = "synthesis re-encodes the decode stage's target way, which is only compared with constants, as one-hot"
