@@ -25,6 +25,8 @@ export CORNERS = slow fast
 # the SRAM Liberty is typical only, so the same view serves both corners
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical view for the top's power and the sign-off typical corner, written in a session of its own
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # parasitics
 # clock wires are estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um
@@ -61,6 +63,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
 # the tree in LVT, from x4 to x12 buffers
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# global route
+# scan_out pins take a buffer at each chain end, so that a port register never drives the scan wire too
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/scan_out_buffers.tcl
+# the port budgets are read again on the global routes before a last repair
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# routed slews reached 13% over the Liberty limit where global route had met it, so slew is repaired with a 20% margin
+export SLEW_MARGIN = 20
 
 # timing repair
 # fakeram inputs need about 50 ps of hold at every corner, and hold inside a partition reads worse in flat timing

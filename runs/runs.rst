@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below but the clock-tree trial stopped at placement (``3_place``), with placement parasitics and ideal
-clocks. Setup is read at SS and hold at FF, before any hold repair. Nothing was routed, so there is no routing
-overflow or DRC count yet.
-Area is the standard-cell area without taps, and utilization counts cells and macros over the core.
+Placed runs are read at ``3_place`` with placement parasitics and ideal clocks, before any hold repair. Runs
+that reached the clock tree or global route are read on the built tree in a session of their own
+(``make report-NAME REPORT_STAGE=...``), on placement or global-route parasitics. Routed runs are read by the
+sign-off command on extracted parasitics, in all three modes. Setup is read at SS and hold at FF.
+Area is the standard-cell area without taps and fill, and utilization counts cells and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,80 @@ Area is the standard-cell area without taps, and utilization counts cells and ma
      - 1,315 um2
      - hub 53.0% at the floorplan
      - ``check_floorplan.py`` misses one target: a core chain steps back more than 10 um
+   * - dir_bank
+     - 6, tree
+     - clock tree
+     - +0.001 ns
+     - 0.000 ns
+     - 0.000 ns
+     - not routed
+     - not run
+     - 2,527 um2
+     - 54.5%
+     - ``dir_bank_route.rst``
+   * - dir_bank
+     - 6, global route
+     - global route
+     - -0.047 ns
+     - -0.790 ns
+     - 0.000 ns
+     - 0
+     - not run
+     - 2,658 um2
+     - 55.4%
+     - ``dir_bank_route.rst``
+   * - dir_bank
+     - 6, route 1 (gates moved before the tree)
+     - GDS, sign-off
+     - -0.009 ns
+     - -0.019 ns
+     - -0.024 ns
+     - 0
+     - 0 (11,202 markers of stock rules)
+     - 2,734 um2
+     - 56.3%
+     - ``dir_bank_route.rst``
+   * - dir_tracker
+     - 3, tree and global route
+     - global route
+     - -0.001 ns
+     - -0.001 ns
+     - 0.000 ns
+     - 0
+     - not run
+     - 5,481 um2
+     - 56.7%
+     - ``dir_tracker_route.rst``
+   * - dir_tracker
+     - 4 (two-bit ``s2m_dropped``, from synthesis)
+     - global route
+     - -0.033 ns
+     - -0.033 ns
+     - -0.001 ns
+     - 0
+     - not run
+     - 5,420 um2
+     - 56.0%
+     - ``dir_tracker_route.rst``
+   * - dir_bank
+     - 6, route 2 (scan_out buffers, second repair on global routes)
+     - GDS, sign-off
+     - -0.035 ns
+     - -0.487 ns
+     - -0.013 ns
+     - 0
+     - 0 (11,036 markers of stock rules)
+     - 2,730 um2
+     - 56.2%
+     - ``dir_bank_route.rst``
+   * - dir_tracker
+     - 4, detailed route
+     - stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,306 router markers when stopped
+     - 5,420 um2
+     - 56.0%
+     - ``dir_tracker_route.rst``

@@ -68,3 +68,36 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::report "clock: [dict size $::sram_clocks] sram clock pins held off the tree"
+
+# clock gates to the middle of their registers
+# Placement leaves a gate beside its enable logic, up to 54 um from the registers it clocks, and the branch
+# below it then starts with one long trunk. Note that the tree builder moves the gates again while it builds
+# the tree, so the large gates of the bank still end far from their registers.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$net getITerms] {
+    if { [$term getIoType] eq "INPUT" } {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    continue
+  }
+  $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  incr moved
+}
+detailed_placement
+utl::report "clock: $moved clock gates moved to the centroid of their registers"

@@ -1,6 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_SDC)
-estimate_parasitics -placement
+
+# parasitics of the stage, the extracted SPEF once routed
+set stage $::env(REPORT_STAGE)
+set spef [file join $::env(RESULTS_DIR) 6_final.spef]
+if { [string match 6_* $stage] && [file exists $spef] } {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+} elseif { [string match 5_* $stage] || [string match 6_* $stage] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if { ![string match 3_* $stage] } {
+  set_propagated_clock [all_clocks]
+}
 
 set report [file join $::env(REPORTS_DIR) $::env(REPORT_STAGE).summary.rpt]
 set stream [open $report w]

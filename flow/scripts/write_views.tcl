@@ -6,7 +6,12 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # the view SDC has no input drivers, which write_timing_model would count into every arc
 read_sdc [file join [file dirname $::env(SDC_FILE)] view.sdc]
-estimate_parasitics -placement
+set spef [file join $::env(RESULTS_DIR) 6_final.spef]
+if { [string match 6_* $::env(VIEW_STAGE)] && [file exists $spef] } {
+  read_spef -corner $::env(CORNERS) $spef
+} else {
+  estimate_parasitics -placement
+}
 if { ![string match 3_* $::env(VIEW_STAGE)] } {
   set_propagated_clock [all_clocks]
 }
