@@ -10,4 +10,5 @@ Johnstone-Dir is the coherence directory between the home agent and the CXL cont
    interface
    integration
    design_review
+   verification
    protocol_models
