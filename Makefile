@@ -167,7 +167,8 @@ check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/signoff/$(1)/layout/fi
 BANK_NETLIST = $(call check_netlist,dir_bank)
 TRACKER_NETLIST = $(call check_netlist,dir_tracker)
 TOP_NETLIST = $(call check_netlist,dir_top)
-CORNERS_FLAT = slow fast
+# corners of the flat run, each with the name of the sign-off run's SPEF
+CORNERS_FLAT = slow:SS fast:FF
 MODES_FLAT = func mbist shift
 
 .PHONY: checks check-netlists check-scan check-mbist check-reset-x check-vt-share flat-timing
@@ -198,9 +199,9 @@ check-vt-share:
 
 # one sta session for each mode and corner
 flat-timing:
-	for corner in $(CORNERS_FLAT); do for mode in $(MODES_FLAT); do \
+	status=0; for pair in $(CORNERS_FLAT); do corner=$${pair%%:*}; spef=$${pair##*:}; for mode in $(MODES_FLAT); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(BANK_NETLIST) $(TRACKER_NETLIST) $(TOP_NETLIST)" \
-	  FLAT_TOP_SPEF=build/signoff/dir_top/parasitics/$$corner.spef \
-	  FLAT_PARTITION_SPEF="dir_bank=build/signoff/dir_bank/parasitics/$$corner.spef dir_tracker=build/signoff/dir_tracker/parasitics/$$corner.spef" \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done; done
+	  FLAT_TOP_SPEF=build/signoff/dir_top/parasitics/$$spef.spef \
+	  FLAT_PARTITION_SPEF="dir_bank=build/signoff/dir_bank/parasitics/$$spef.spef dir_tracker=build/signoff/dir_tracker/parasitics/$$spef.spef" \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status

@@ -190,3 +190,25 @@ figures across levels have not been produced, because the top was not built.
 The views for the top (``dir_bank.lef`` and ``dir_bank_slow.lib``, ``_typ.lib`` and ``_fast.lib``) were
 written from route 2, one corner a session, from ``constraints/dir_bank/view.sdc`` and the extracted SPEF.
 They were not read back or compared with the flat netlist. The top was not built on them.
+
+Route 3, gates split by region
+------------------------------
+
+Route 3 tried the first of those fixes at the tree stage. Each gate with more than 160 registers was copied
+in ``cts_prepare.tcl`` until every copy clocked at most 160, the registers being halved at the median of the
+longer side of their bounding box, so the three large gates became twelve. On placement parasitics the tree
+stage looked better than route 2 (414 hold buffers against 686, setup +0.090 ns after repair, register spread
+97 ps at SS). Global routing then showed the opposite:
+
+.. code-block:: text
+
+   setup repair   final | ... | -23.332 | ... | 40 | msg_data[90]
+   hold repair        0 | ... | -253.636 | -63041.902 | read_data[252]$_DFF_P_/D    (1,603 endpoints)
+
+The data copies' subtrees had their buffers over the SRAMs, and legalization put them beside the macros far
+from their registers. ``clkbuf_4_12__f_data_clk_split3`` stood at (85.3, 35.0) um and its seven registers at
+x = 20 to 41 um, so the leaf net was globally routed over 160 um of M2 and M3. The clock of
+``read_data[252]`` went from 350 ps on placement parasitics to 575 ps on the global routes, with a leaf slew
+of 238 ps. The split was taken out again, since the tree builder would need the macros' area kept free of
+its buffers first. Route 4 rebuilt route 2 from the committed flow (same tree, the first detailed-routing
+iteration again at 5,425 markers).
