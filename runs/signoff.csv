@@ -14,3 +14,18 @@ dir_bank,setup_slack_ns,-0.034696
 dir_bank,synth_cells,13677
 dir_bank,timed_endpoints,21340
 dir_bank,wire_length_um,145531
+dir_tracker,bench_host_req_per_kcycle,1000
+dir_tracker,bench_m2s_latency_cycles,10
+dir_tracker,bench_mbist_cycles,2911
+dir_tracker,cell_area_um2,5434.58
+dir_tracker,core_area_um2,9915.33
+dir_tracker,die_area_um2,10350.6
+dir_tracker,excepted_endpoints,0
+dir_tracker,exceptions,5
+dir_tracker,hold_slack_ns,-0.002714
+dir_tracker,period_ns,1.176
+dir_tracker,power_mw,12.9133
+dir_tracker,setup_slack_ns,-0.027301
+dir_tracker,synth_cells,34871
+dir_tracker,timed_endpoints,40438
+dir_tracker,wire_length_um,258649

@@ -454,6 +454,11 @@ module dir_top_tb;
 
   // test selection
   initial begin
+    // Both resets fall just after time 0, whatever value they start with, because the reset
+    // synchronizers clear only on a falling edge and the bench also runs from random starts.
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.05;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     seed = 1;
