@@ -22,7 +22,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # through placement, partitions first, the top on the partitions' placed views
 place: dir_bank-place dir_tracker-place
-	$(MAKE) abstracts VIEW_STAGE=3_place
+	$(MAKE) abstracts VIEW_STAGE=3_place VIEW_VARIANT=base
 	$(MAKE) dir_top-place
 
 # every level to GDS, the top on the partitions' routed views
@@ -30,17 +30,38 @@ final: dir_bank-finish dir_tracker-finish
 	$(MAKE) abstracts
 	$(MAKE) dir_top-finish
 
+# the ECO stage on each routed level (flow variant eco)
+include flow/eco.mk
+
+# every level from a clean checkout to GDS, the ECO stage of each, the partitions' views for the top,
+# a whole sign-off run of every level and the project's own checks on the final netlists
+.PHONY: signoff
+signoff:
+	$(MAKE) dir_bank-finish dir_tracker-finish
+	$(MAKE) eco-dir_bank eco-dir_tracker
+	$(MAKE) abstracts
+	$(MAKE) clock-dir_bank clock-dir_tracker CLOCK_STAGE=6_final CLOCK_VARIANT=eco
+	$(MAKE) dir_top-finish
+	$(MAKE) eco-dir_top
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 # partition views for the top
 # Each corner is written in a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
+# The views come from the ECO stage's variant, which holds the routed database that sign-off reads.
 VIEW_STAGE ?= 6_final
+VIEW_VARIANT ?= eco
 define view_rules
 abstract-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
@@ -91,10 +112,11 @@ $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level))))
 
 # insertion delay and skew of a stage, and at the top across levels from the partitions' routed reports
 CLOCK_STAGE ?= 4_1_cts
-CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/base/clock_6_final.rpt)
+CLOCK_VARIANT ?= base
+CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/$(VIEW_VARIANT)/clock_6_final.rpt)
 define clock_rules
 clock-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SDC=$(call stage_sdc,$(CLOCK_STAGE)) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(CLOCK_VARIANT) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SDC=$(call stage_sdc,$(CLOCK_STAGE)) \
 	  CLOCK_BLOCK_REPORTS="$$(CLOCK_BLOCK_REPORTS_$(1))" \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) run
 endef

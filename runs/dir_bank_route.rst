@@ -212,3 +212,37 @@ x = 20 to 41 um, so the leaf net was globally routed over 160 um of M2 and M3. T
 of 238 ps. The split was taken out again, since the tree builder would need the macros' area kept free of
 its buffers first. Route 4 rebuilt route 2 from the committed flow (same tree, the first detailed-routing
 iteration again at 5,425 markers).
+
+ECO stage on route 4
+--------------------
+
+``make eco-dir_bank`` (``flow/eco.mk``, ``flow/scripts/eco.tcl``, 6 threads) reads the routed database with
+the flow's extracted SPEF, one corner a session, repairs slew, setup and hold on it and routes the changed
+nets incrementally. Its own reads before and after:
+
+.. code-block:: text
+
+   before slow setup: wns -0.0347 ns, tns -0.4872 ns, 31 failing endpoints
+   before fast hold: wns -0.0012 ns, tns -0.0047 ns, 5 failing endpoints
+   before slew: 7 pins over the limit, 0 over the capacitance limit
+   ECO: 210 cells added, 18 resized, 0 removed, 258 nets to reroute
+   ECO: 0 router markers, 23.6 minutes
+   eco_slow slow setup: wns 0.0019 ns, tns 0.0000 ns, 0 failing endpoints
+   eco_fast fast hold: wns -0.0006 ns, tns -0.0010 ns, 2 failing endpoints
+   eco_fast slew: 0 pins over the limit, 0 over the capacitance limit
+
+The incremental route went from 1,494 markers to none in six iterations. The whole sign-off run on the ECO
+database (``signoff run signoff/dir_bank.toml -j 5 --record``, 15 minutes) passes slack and slew in every
+mode and corner:
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.001907 ns (at least 0), decode_op[51]$_DFF_P_/QN to update_ways[327]$_DFF_P_/D
+   pass hold/func/FF: 0.0043 ns (at least 0), u_fill_queue.g_entry[0].value[65]$_DFF_P_/QN to u_fill_queue.g_entry[3].value[65]$_DFF_P_/SI
+   pass slew/func/SS: 0 pins over; worst _12693_/A 0.3129 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.065243 ns (at most 0.0588), read_data[404]$_DFF_P_/CLK at 0.4001, mean 0.3348
+
+It ended ``SIGNOFF FAIL`` only because the pending rows of the setup, hold and slew misses were still listed,
+and the tool asks for them to be removed once nothing fails under them. They were removed, so the port skew
+of the two late data registers is the bank's only open item. The ECO's own fast-corner read (-0.6 ps on two
+endpoints) was 4.9 ps more pessimistic than sign-off's +4.3 ps.

@@ -1,10 +1,14 @@
 include = "signoff/dir_bank.limits.toml"
 design = "designs/dir_bank.json"
 
+# the layout after the ECO stage (flow variant eco); -D variant=base reads the flow's own final stage
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"
-odb = "build/dir_bank/results/asap7/dir_bank/base/6_final.odb"
-gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
+odb = "build/dir_bank/results/asap7/dir_bank/$variant/6_final.odb"
+gds = "build/dir_bank/results/asap7/dir_bank/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
 
+# the layout after the ECO stage (flow variant eco); -D variant=base reads the flow's own final stage
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/dir_tracker/results/asap7/dir_tracker/base/1_2_yosys.v"
-odb = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.odb"
-gds = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.gds"
+odb = "build/dir_tracker/results/asap7/dir_tracker/$variant/6_final.odb"
+gds = "build/dir_tracker/results/asap7/dir_tracker/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,38 @@
+# ECO of a routed level in the flow variant eco, for example make eco-dir_bank
+# The ORFS command and NUM_CORES are the Makefile's.
+ECO_LEVELS = dir_bank dir_tracker dir_top
+
+# timing is read one corner a session, as sign-off reads it
+ECO_CORNERS = slow fast
+
+# Margins in ns. The flow's SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN reach the resizer in the Liberty
+# time unit, which is ps on ASAP7, so the ECO passes its own. Setup keeps 25 ps because the rerouted nets
+# came out up to 15 ps slower than their placement estimates.
+ECO_SETUP_MARGIN = 0.025
+ECO_HOLD_MARGIN = 0.005
+
+# ECO_WORK_HOME moves a level's work folder, for example to a copy of its database
+eco_work = $(or $(ECO_WORK_HOME),$(CURDIR)/build/$(1))
+eco_results = $(call eco_work,$(1))/results/asap7/$(1)
+eco_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=eco
+eco_read = $(call eco_orfs,$(1)) CORNERS=$(3) ECO_STEP=read ECO_INPUT=$(call eco_results,$(1))/$(2) \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_read_$(2)_$(3) run
+
+# timing read of the base, repair and routing, the flow's final report and GDS, timing read of the result
+define eco_rules
+.PHONY: eco-$(1)
+eco-$(1): $(call eco_results,$(1))/eco/6_final.gds
+
+$(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.odb
+	$(foreach corner,$(ECO_CORNERS),$(call eco_read,$(1),base,$(corner))
+	)
+	$(call eco_orfs,$(1)) ECO_STEP=repair ECO_INPUT=$(call eco_results,$(1))/base \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(call eco_orfs,$(1)) do-6_report
+	cp $(call eco_results,$(1))/eco/6_1_fill.sdc $(call eco_results,$(1))/eco/6_final.sdc
+	$(call eco_orfs,$(1)) do-gds
+	$(foreach corner,$(ECO_CORNERS),$(call eco_read,$(1),eco,$(corner))
+	)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
