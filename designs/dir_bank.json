@@ -68,7 +68,8 @@
       "+test=ecc",
       "+test=reset +seed=3",
       "+test=errors",
-      "+test=s2m_burst"
+      "+test=s2m_burst",
+      "+test=evictions"
     ]
   },
   "spec": "doc/interface.rst",

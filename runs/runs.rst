@@ -263,3 +263,36 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 5,420 um2
      - 56.0%
      - ``dir_tracker_route.rst``
+   * - dir_bank
+     - 6, route 3 (large clock gates split by region)
+     - global route, stopped
+     - -0.023 ns (flow)
+     - -0.592 ns (flow)
+     - -0.254 ns (flow, SS)
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_bank_route.rst``
+   * - dir_bank
+     - 6, route 4 (route 2 rebuilt) and ECO
+     - GDS, ECO, sign-off
+     - +0.002 ns
+     - 0.000 ns
+     - +0.004 ns
+     - 0
+     - 0 (11,045 markers of stock rules)
+     - 2,753 um2
+     - 56.4%
+     - ``dir_bank_route.rst``
+   * - dir_tracker
+     - 5 (global routes moved up from M2 and M3)
+     - GDS, sign-off
+     - -0.027 ns
+     - -0.086 ns
+     - -0.003 ns
+     - 0
+     - 0 (13,758 markers of stock rules)
+     - 5,435 um2
+     - 56.7%
+     - ``dir_tracker_route.rst``

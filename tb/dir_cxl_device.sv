@@ -14,9 +14,13 @@ module dir_cxl_device
 );
 
   logic credit_is_extra;
+  logic repeat_drs;
+  logic repeat_ndr;
 
   initial begin
     credit_is_extra = 1'b0;
+    repeat_drs = 1'b0;
+    repeat_ndr = 1'b0;
     cxl_m2s_req_credit = 1'b0;
     cxl_s2m_ndr_valid = 1'b0;
     cxl_s2m_ndr_data = '0;
@@ -83,20 +87,34 @@ module dir_cxl_device
   always @(posedge core_clk) begin
     int drs_index;
     int ndr_index;
+    bit drs_again;
+    bit ndr_again;
     drs_index = -1;
     ndr_index = -1;
+    drs_again = repeat_drs;
+    ndr_again = repeat_ndr;
     foreach (answers[i]) begin
       if (answer_due(answers[i])) begin
-        if (answers[i].is_drs && drs_index < 0) begin
+        if (answers[i].is_drs && drs_index < 0 && !drs_again) begin
           drs_index = i;
         end
-        if (!answers[i].is_drs && ndr_index < 0) begin
+        if (!answers[i].is_drs && ndr_index < 0 && !ndr_again) begin
           ndr_index = i;
         end
       end
     end
     cxl_s2m_drs_valid <= 1'b0;
     cxl_s2m_ndr_valid <= 1'b0;
+
+    // a header of a line in repeat_line goes out again in the next cycle, unchanged
+    if (drs_again) begin
+      cxl_s2m_drs_valid <= core_rst_n;
+    end
+    if (ndr_again) begin
+      cxl_s2m_ndr_valid <= core_rst_n;
+    end
+    repeat_drs = drs_index >= 0 && repeat_line.exists(answers[drs_index].line) && core_rst_n;
+    repeat_ndr = ndr_index >= 0 && repeat_line.exists(answers[ndr_index].line) && core_rst_n;
     if (trace && drs_index >= 0) begin
       note($sformatf("DRS tag %0d line %h meta %b", answers[drs_index].tag, answers[drs_index].line,
                      answers[drs_index].meta_value));
@@ -107,14 +125,14 @@ module dir_cxl_device
     if (drs_index >= 0) begin
       cxl_s2m_drs_valid <= 1'b1;
       cxl_s2m_drs_data <= drs_header(answers[drs_index]);
-    end else if (s2m_inject.size() > 0 && s2m_inject[0].is_drs) begin
+    end else if (s2m_inject.size() > 0 && s2m_inject[0].is_drs && !drs_again) begin
       cxl_s2m_drs_valid <= 1'b1;
       cxl_s2m_drs_data <= s2m_inject.pop_front().data;
     end
     if (ndr_index >= 0) begin
       cxl_s2m_ndr_valid <= 1'b1;
       cxl_s2m_ndr_data <= ndr_header(answers[ndr_index]);
-    end else if (s2m_inject.size() > 0 && !s2m_inject[0].is_drs) begin
+    end else if (s2m_inject.size() > 0 && !s2m_inject[0].is_drs && !ndr_again) begin
       cxl_s2m_ndr_valid <= 1'b1;
       cxl_s2m_ndr_data <= s2m_inject.pop_front().data;
     end

@@ -139,6 +139,9 @@ package dir_tb_pkg;
   // device meta-state of each line; a line never written is Invalid
   logic [1:0] device_meta [line_t];
 
+  // old meta-state that the last DRS for each line gave, as the directory must read it
+  logic [1:0] drs_meta [line_t];
+
   function automatic logic [CLUSTERS-1:0] holders_of(line_t line);
     return holders.exists(line) ? holders[line] : '0;
   endfunction
@@ -267,6 +270,7 @@ package dir_tb_pkg;
   function automatic void take_response(rsp_t response);
     request_t request;
     logic [CLUSTERS-1:0] others;
+    logic [CLUSTERS-1:0] expected_snoop;
     logic [3:0] expected;
     string who;
     response_count++;
@@ -311,6 +315,21 @@ package dir_tb_pkg;
       end
       if (response.snoop[request.cluster]) begin
         fail($sformatf("%s: the requester is named in snoop vector %h", who, response.snoop));
+      end
+
+      // a device response snoops exactly what the old meta-state in the DRS gives
+      if (response.status == RSP_DEVICE) begin
+        if (!drs_meta.exists(request.line)) begin
+          fail($sformatf("%s: device response with no DRS for the line", who));
+        end else begin
+          expected_snoop = (drs_meta[request.line] == META_ANY ||
+                            (request.opcode == HA_RD_OWN && drs_meta[request.line] == META_SHARED))
+                           ? all_but(request.cluster) : '0;
+          if (response.snoop != expected_snoop) begin
+            fail($sformatf("%s: snoop vector %h after a DRS with meta-state %b, expected %h", who,
+                           response.snoop, drs_meta[request.line], expected_snoop));
+          end
+        end
       end
       if (request.opcode == HA_RD_OWN) begin
         others = holders_of(request.line) & all_but(request.cluster);
@@ -361,6 +380,7 @@ package dir_tb_pkg;
   bit tag_busy [logic [15:0]];
   int unsigned installed [line_t];
   bit hold_line [line_t];
+  bit repeat_line [line_t];
   logic [3:0] drs_override [line_t];
   bit device_hold_all = 1'b0;
   int unsigned device_latency_min = 4;
@@ -452,6 +472,8 @@ package dir_tb_pkg;
         answer.meta_field = drs_override[line][3:2];
         answer.meta_value = drs_override[line][1:0];
       end
+      drs_meta[line] = (answer.meta_field != META_FIELD_STATE || answer.meta_value == 2'b01) ? META_ANY
+                       : answer.meta_value;
       device_meta[line] = meta_value;
       installed[line] = (installed.exists(line) ? installed[line] : 0) + 1;
     end else begin

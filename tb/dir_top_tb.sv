@@ -488,6 +488,7 @@ module dir_top_tb;
       "reset":        test_reset();
       "errors":       test_errors();
       "s2m_burst":    test_s2m_burst();
+      "evictions":    test_evictions();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -499,6 +500,9 @@ module dir_top_tb;
       check_register(REG_ECC_UNCORRECTABLE, 32'hffff, 0);
     end
     check_register(REG_S2M_DROPPED, 32'hffff, 0);
+
+    // nothing left in the tracker or the banks
+    check_register(REG_STATUS, 32'hf, 32'hd);
 
     ring.drain();
     if (pending.size() != 0 || answers.size() != 0) begin

@@ -202,7 +202,7 @@ task automatic hit_pair(int bank, int gap);
 endtask
 
 // memory test over the ring
-task automatic run_mbist(bit restart, bit ring_cut, output int unsigned cycles, output logic [31:0] counted);
+task automatic run_mbist(bit first, bit restart, bit ring_cut, output int unsigned cycles, output logic [31:0] counted);
   logic [63:0] start;
   logic [31:0] status;
   logic [31:0] done;
@@ -212,6 +212,17 @@ task automatic run_mbist(bit restart, bit ring_cut, output int unsigned cycles, 
   int          polls;
   start = core_cycle;
   write_register(REG_BIST_CONTROL, 32'd1);
+
+  // March C- makes ten operations at each address, so no SRAM can be done this soon
+  if (first) begin
+    read_register(REG_BIST_DONE, done);
+    note($sformatf("BIST_DONE %h at %0d cycles after the start", done, core_cycle - start));
+    if (core_cycle - start >= 10 * TRACKERS) begin
+      fail($sformatf("BIST_DONE read back %0d cycles after the start, too late to judge", core_cycle - start));
+    end else if (done[17:0] != 0) begin
+      fail($sformatf("BIST_DONE %h only %0d cycles after the start", done, core_cycle - start));
+    end
+  end
   polls = 0;
   status = '0;
   previous = '0;
@@ -280,7 +291,7 @@ task automatic test_mbist();
   line_t       line;
 
   section("memory test, idle");
-  run_mbist(1'b0, 1'b0, cycles, idle_counted);
+  run_mbist(1'b1, 1'b0, 1'b0, cycles, idle_counted);
   $display("FIGURE mbist_cycles %0d", cycles);
   if (cycles > 30000) begin
     fail("memory test above the specification's 30000 core cycles");
@@ -305,7 +316,7 @@ task automatic test_mbist();
     run_traffic(3000);
     begin
       wait_cycles(600);
-      run_mbist(1'b1, 1'b0, cycles, counted);
+      run_mbist(1'b0, 1'b1, 1'b0, cycles, counted);
       if (counted > idle_counted + idle_counted / 4) begin
         fail($sformatf("BIST_CYCLES %0d under traffic against %0d idle: a start while running was not ignored",
                        counted, idle_counted));
@@ -338,7 +349,7 @@ task automatic test_mbist();
   access(HA_RD_SHARED, 2, line, RSP_DIRECTORY, '0);
 
   section("ring reset during a memory test");
-  run_mbist(1'b0, 1'b1, cycles, counted);
+  run_mbist(1'b0, 1'b0, 1'b1, cycles, counted);
   access(HA_RD_OWN, 3, line, RSP_DEVICE, all_but(3));
   access(HA_RD_SHARED, 4, line, RSP_DIRECTORY, bit_of(3));
 endtask
@@ -1184,4 +1195,185 @@ task automatic test_s2m_burst();
   // the directory still answers
   access(HA_RD_SHARED, 1, make_line(1, 5, 5), RSP_DEVICE, '0);
   access(HA_RD_SHARED, 2, make_line(1, 5, 5), RSP_DIRECTORY, '0);
+endtask
+
+// a line's M2S requests from a point in the log, in order
+function automatic string m2s_history(line_t line, int from, output int count, output logic [3:0] opcodes [4],
+                                      output logic [1:0] metas [4]);
+  string text;
+  text = "";
+  count = 0;
+  for (int i = from; i < m2s_log.size(); i++) begin
+    if (m2s_log[i].line == line) begin
+      if (count < 4) begin
+        opcodes[count] = m2s_log[i].opcode;
+        metas[count] = m2s_log[i].meta_value;
+      end
+      text = {text, $sformatf(" %s/%b/tag %0d", m2s_log[i].opcode == M2S_MEM_RD ? "MemRd" : "MemInv",
+                              m2s_log[i].meta_value, m2s_log[i].tag)};
+      count++;
+    end
+  end
+  return text;
+endfunction
+
+// a header repeated in the next cycle names no waiting entry
+task automatic repeated_headers();
+  line_t kept;
+  line_t repeated;
+  line_t read;
+
+  section("headers repeated in the next cycle");
+  for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+    expect_request(HA_RD_SHARED, 1, make_line(2, 20, way), RSP_DEVICE, '0);
+    expect_request(HA_RD_SHARED, 1, make_line(3, 20, way), RSP_DEVICE, '0);
+  end
+  wait_answered();
+  kept = make_line(2, 20, 0);
+  repeated = make_line(3, 20, 0);
+  read = make_line(1, 20, 50);
+  hold_line[kept] = 1'b1;
+  repeat_line[repeated] = 1'b1;
+  repeat_line[read] = 1'b1;
+  expect_request(HA_RD_SHARED, 1, make_line(2, 20, 8), RSP_DEVICE, '0);
+  wait_m2s(M2S_MEM_INV, kept);
+  expect_request(HA_RD_SHARED, 1, make_line(3, 20, 8), RSP_DEVICE, '0);
+  expect_request(HA_RD_OWN, 2, read, RSP_DEVICE, '0);
+  wait_answered();
+  wait_cycles(20);
+  hold_line.delete(kept);
+  repeat_line.delete();
+  wait_quiet();
+  note($sformatf("MemInv tags %0d and %0d, MemRd tag %0d", tag_of_line(kept), tag_of_line(repeated),
+                 tag_of_line(read)));
+  check_register(REG_S2M_DROPPED, 32'hffff, 2);
+  write_register(REG_S2M_DROPPED, 0);
+endtask
+
+// full sets of S lines whose way 7 alone has its not-recently-used bit clear
+task automatic fill_sets(int first_set, int sets);
+  for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+    for (int i = 0; i < sets; i++) begin
+      plain_request(HA_RD_SHARED, 1, make_line(i % BANKS, first_set + i / BANKS, way));
+    end
+  end
+  wait_answered();
+endtask
+
+// misses held in the device on many entries, each losing its P way, with RdOwn parked on some
+task automatic held_evictions(int held, int parity, int first_set);
+  line_t       lines [TRACKERS];
+  int          tags [TRACKERS];
+  bit          parked [TRACKERS];
+  bit          owned [TRACKERS];
+  line_t       victim;
+  int          from;
+  int          count;
+  int          next;
+  logic [3:0]  opcodes [4];
+  logic [1:0]  metas [4];
+  logic [1:0]  meta;
+  string       text;
+
+  section($sformatf("eviction lists on %0d held entries", held));
+  fill_sets(first_set, held + BANKS);
+  from = m2s_log.size();
+
+  // RdOwn of an Invalid line, or RdShared of a line that is Any in the device, one bank each in a round
+  // so that every bank uses its credits and no bank waits for one that another bank keeps idle
+  for (int i = 0; i < held; i++) begin
+    lines[i] = make_line(i % BANKS, first_set + i / BANKS, 100);
+    hold_line[lines[i]] = 1'b1;
+    parked[i] = i % 5 == 2;
+    owned[i] = i % 2 == parity;
+    if (owned[i]) begin
+      expect_request(HA_RD_OWN, 2, lines[i], RSP_DEVICE, '0);
+    end else begin
+      device_meta[lines[i]] = META_ANY;
+      expect_request(HA_RD_SHARED, 2, lines[i], RSP_DEVICE, all_but(2));
+    end
+    if (i % BANKS == BANKS - 1) begin
+      for (int j = i + 1 - BANKS; j <= i; j++) begin
+        wait_m2s(M2S_MEM_RD, lines[j]);
+        tags[j] = tag_of_line(lines[j]);
+      end
+    end
+
+    // a miss on the line that the miss before has just evicted, with many entries pending
+    if (i == held / 2 - 1) begin
+      victim = make_line(0, first_set + held / BANKS, 0);
+      expect_request(HA_RD_SHARED, 3, make_line(0, first_set + held / BANKS, 100), RSP_DEVICE, '0);
+      expect_request(HA_RD_SHARED, 3, victim, RSP_DEVICE, '0);
+      wait_m2s(M2S_MEM_RD, victim);
+    end
+  end
+
+  // hits on ways 1 to 6 leave each P way the next victim
+  for (int i = 0; i < held; i++) begin
+    for (int way = 1; way <= 6; way++) begin
+      expect_request(HA_RD_SHARED, 1, make_line(i % BANKS, first_set + i / BANKS, way), RSP_DIRECTORY, '0);
+    end
+    expect_request(HA_RD_SHARED, 1, make_line(i % BANKS, first_set + i / BANKS, 8), RSP_DEVICE, '0);
+    if (i % BANKS == BANKS - 1) begin
+      for (int j = i + 1 - BANKS; j <= i; j++) begin
+        wait_m2s(M2S_MEM_RD, make_line(j % BANKS, first_set + j / BANKS, 8));
+      end
+    end
+  end
+
+  // parked on the held entries, or a miss after the line has been written if no credit comes first
+  for (int i = 0; i < held; i++) begin
+    if (parked[i]) begin
+      expect_request(HA_RD_OWN, 6, lines[i], RSP_DEVICE, all_but(6));
+    end
+  end
+  wait_cycles(40);
+
+  // released one at a time from the highest entry down
+  text = "";
+  for (int i = 0; i < held; i++) begin
+    text = {text, $sformatf(" %0d", tags[i])};
+  end
+  note($sformatf("held MemRd tags:%s", text));
+  for (int round = 0; round < held; round++) begin
+    next = -1;
+    for (int i = 0; i < held; i++) begin
+      if (hold_line.exists(lines[i]) && (next < 0 || tags[i] > tags[next])) begin
+        next = i;
+      end
+    end
+    if (count_m2s(M2S_MEM_INV, lines[next]) != 0) begin
+      fail($sformatf("line %h: an evicted P way was written before its MemRd returned", lines[next]));
+    end
+    hold_line.delete(lines[next]);
+    wait_m2s(M2S_MEM_INV, lines[next]);
+  end
+  wait_quiet();
+
+  // MemRd, MemInv with the state that the fill would have written, and the MemRd of the replay
+  for (int i = 0; i < held; i++) begin
+    meta = owned[i] ? META_ANY : META_SHARED;
+    text = m2s_history(lines[i], from, count, opcodes, metas);
+    if (count != (parked[i] ? 3 : 2) || opcodes[0] != M2S_MEM_RD || opcodes[1] != M2S_MEM_INV
+        || metas[1] != meta || (parked[i] && opcodes[2] != M2S_MEM_RD)) begin
+      fail($sformatf("line %h: M2S%s, expected MemRd, MemInv %b%s", lines[i], text, meta,
+                     parked[i] ? " and MemRd" : ""));
+    end
+  end
+  if (count_m2s(M2S_MEM_INV, victim) != 1 || count_m2s(M2S_MEM_RD, victim) != 2) begin
+    fail($sformatf("line %h evicted and missed again: %0d MemInv and %0d MemRd", victim,
+                   count_m2s(M2S_MEM_INV, victim), count_m2s(M2S_MEM_RD, victim)));
+  end
+endtask
+
+task automatic test_evictions();
+  device_latency_min = 4;
+  device_latency_max = 6;
+  repeated_headers();
+  held_evictions(24, 0, 40);
+
+  // from reset again, so the held misses take another set of entries
+  core_reset(4);
+  wait_ready();
+  held_evictions(16, 1, 80);
 endtask
