@@ -11,6 +11,13 @@ ECO_CORNERS = slow fast
 ECO_SETUP_MARGIN = 0.025
 ECO_HOLD_MARGIN = 0.005
 
+# The tracker's hold repair on extracted parasitics added 1,274 cells for 67 endpoints that missed by 2.7 ps at
+# most, and the incremental route then stopped twice on scan-enable pins without an access point beside the
+# new buffers (DRT-1231). Its ECO repairs port buffers, slew and setup only, and its hold miss stays listed.
+ECO_REPAIR_HOLD_dir_bank = 1
+ECO_REPAIR_HOLD_dir_tracker = 0
+ECO_REPAIR_HOLD_dir_top = 1
+
 # ECO_WORK_HOME moves a level's work folder, for example to a copy of its database
 eco_work = $(or $(ECO_WORK_HOME),$(CURDIR)/build/$(1))
 eco_results = $(call eco_work,$(1))/results/asap7/$(1)
@@ -27,7 +34,7 @@ $(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.
 	$(foreach corner,$(ECO_CORNERS),$(call eco_read,$(1),base,$(corner))
 	)
 	$(call eco_orfs,$(1)) ECO_STEP=repair ECO_INPUT=$(call eco_results,$(1))/base \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD_$(1)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(call eco_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/eco/6_1_fill.sdc $(call eco_results,$(1))/eco/6_final.sdc

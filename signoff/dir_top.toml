@@ -1,6 +1,10 @@
 include = "signoff/dir_top.limits.toml"
 design = "designs/dir_top.json"
 
+# the partitions' flow variant whose views the top was built on, as PARTITION_VARIANT in flow/dir_top/config.mk
+[vars]
+partition_variant = "base"
+
 [files]
 synth = "build/dir_top/results/asap7/dir_top/base/1_2_yosys.v"
 odb = "build/dir_top/results/asap7/dir_top/base/6_final.odb"
@@ -41,6 +45,83 @@ output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# bumps
+# One row along the middle of the strip, a VDD and a VSS bump every 50 um (13 pairs, starting 6.776 um in from
+# the west end), each a 16 um pad. A bump feeds the M9 straps of its net under its pad, at points 3.2 um apart.
+[power]
+sources.VDD = [
+  ["M9", 16.000, 59.480], ["M9", 16.000, 62.680], ["M9", 16.000, 65.880], ["M9", 16.000, 69.080], ["M9", 16.000, 72.280],
+  ["M9", 21.600, 59.480], ["M9", 21.600, 62.680], ["M9", 21.600, 65.880], ["M9", 21.600, 69.080], ["M9", 21.600, 72.280],
+  ["M9", 66.400, 59.480], ["M9", 66.400, 62.680], ["M9", 66.400, 65.880], ["M9", 66.400, 69.080], ["M9", 66.400, 72.280],
+  ["M9", 72.000, 59.480], ["M9", 72.000, 62.680], ["M9", 72.000, 65.880], ["M9", 72.000, 69.080], ["M9", 72.000, 72.280],
+  ["M9", 116.800, 59.480], ["M9", 116.800, 62.680], ["M9", 116.800, 65.880], ["M9", 116.800, 69.080], ["M9", 116.800, 72.280],
+  ["M9", 122.400, 59.480], ["M9", 122.400, 62.680], ["M9", 122.400, 65.880], ["M9", 122.400, 69.080], ["M9", 122.400, 72.280],
+  ["M9", 167.200, 59.480], ["M9", 167.200, 62.680], ["M9", 167.200, 65.880], ["M9", 167.200, 69.080], ["M9", 167.200, 72.280],
+  ["M9", 172.800, 59.480], ["M9", 172.800, 62.680], ["M9", 172.800, 65.880], ["M9", 172.800, 69.080], ["M9", 172.800, 72.280],
+  ["M9", 217.600, 59.480], ["M9", 217.600, 62.680], ["M9", 217.600, 65.880], ["M9", 217.600, 69.080], ["M9", 217.600, 72.280],
+  ["M9", 223.200, 59.480], ["M9", 223.200, 62.680], ["M9", 223.200, 65.880], ["M9", 223.200, 69.080], ["M9", 223.200, 72.280],
+  ["M9", 262.400, 59.480], ["M9", 262.400, 62.680], ["M9", 262.400, 65.880], ["M9", 262.400, 69.080], ["M9", 262.400, 72.280],
+  ["M9", 268.000, 59.480], ["M9", 268.000, 62.680], ["M9", 268.000, 65.880], ["M9", 268.000, 69.080], ["M9", 268.000, 72.280],
+  ["M9", 273.600, 59.480], ["M9", 273.600, 62.680], ["M9", 273.600, 65.880], ["M9", 273.600, 69.080], ["M9", 273.600, 72.280],
+  ["M9", 312.800, 59.480], ["M9", 312.800, 62.680], ["M9", 312.800, 65.880], ["M9", 312.800, 69.080], ["M9", 312.800, 72.280],
+  ["M9", 318.400, 59.480], ["M9", 318.400, 62.680], ["M9", 318.400, 65.880], ["M9", 318.400, 69.080], ["M9", 318.400, 72.280],
+  ["M9", 324.000, 59.480], ["M9", 324.000, 62.680], ["M9", 324.000, 65.880], ["M9", 324.000, 69.080], ["M9", 324.000, 72.280],
+  ["M9", 363.200, 59.480], ["M9", 363.200, 62.680], ["M9", 363.200, 65.880], ["M9", 363.200, 69.080], ["M9", 363.200, 72.280],
+  ["M9", 368.800, 59.480], ["M9", 368.800, 62.680], ["M9", 368.800, 65.880], ["M9", 368.800, 69.080], ["M9", 368.800, 72.280],
+  ["M9", 374.400, 59.480], ["M9", 374.400, 62.680], ["M9", 374.400, 65.880], ["M9", 374.400, 69.080], ["M9", 374.400, 72.280],
+  ["M9", 413.600, 59.480], ["M9", 413.600, 62.680], ["M9", 413.600, 65.880], ["M9", 413.600, 69.080], ["M9", 413.600, 72.280],
+  ["M9", 419.200, 59.480], ["M9", 419.200, 62.680], ["M9", 419.200, 65.880], ["M9", 419.200, 69.080], ["M9", 419.200, 72.280],
+  ["M9", 424.800, 59.480], ["M9", 424.800, 62.680], ["M9", 424.800, 65.880], ["M9", 424.800, 69.080], ["M9", 424.800, 72.280],
+  ["M9", 464.000, 59.480], ["M9", 464.000, 62.680], ["M9", 464.000, 65.880], ["M9", 464.000, 69.080], ["M9", 464.000, 72.280],
+  ["M9", 469.600, 59.480], ["M9", 469.600, 62.680], ["M9", 469.600, 65.880], ["M9", 469.600, 69.080], ["M9", 469.600, 72.280],
+  ["M9", 475.200, 59.480], ["M9", 475.200, 62.680], ["M9", 475.200, 65.880], ["M9", 475.200, 69.080], ["M9", 475.200, 72.280],
+  ["M9", 514.400, 59.480], ["M9", 514.400, 62.680], ["M9", 514.400, 65.880], ["M9", 514.400, 69.080], ["M9", 514.400, 72.280],
+  ["M9", 520.000, 59.480], ["M9", 520.000, 62.680], ["M9", 520.000, 65.880], ["M9", 520.000, 69.080], ["M9", 520.000, 72.280],
+  ["M9", 525.600, 59.480], ["M9", 525.600, 62.680], ["M9", 525.600, 65.880], ["M9", 525.600, 69.080], ["M9", 525.600, 72.280],
+  ["M9", 564.800, 59.480], ["M9", 564.800, 62.680], ["M9", 564.800, 65.880], ["M9", 564.800, 69.080], ["M9", 564.800, 72.280],
+  ["M9", 570.400, 59.480], ["M9", 570.400, 62.680], ["M9", 570.400, 65.880], ["M9", 570.400, 69.080], ["M9", 570.400, 72.280],
+  ["M9", 576.000, 59.480], ["M9", 576.000, 62.680], ["M9", 576.000, 65.880], ["M9", 576.000, 69.080], ["M9", 576.000, 72.280],
+  ["M9", 615.200, 59.480], ["M9", 615.200, 62.680], ["M9", 615.200, 65.880], ["M9", 615.200, 69.080], ["M9", 615.200, 72.280],
+  ["M9", 620.800, 59.480], ["M9", 620.800, 62.680], ["M9", 620.800, 65.880], ["M9", 620.800, 69.080], ["M9", 620.800, 72.280],
+  ["M9", 626.400, 59.480], ["M9", 626.400, 62.680], ["M9", 626.400, 65.880], ["M9", 626.400, 69.080], ["M9", 626.400, 72.280],
+]
+sources.VSS = [
+  ["M9", 41.200, 59.480], ["M9", 41.200, 62.680], ["M9", 41.200, 65.880], ["M9", 41.200, 69.080], ["M9", 41.200, 72.280],
+  ["M9", 46.800, 59.480], ["M9", 46.800, 62.680], ["M9", 46.800, 65.880], ["M9", 46.800, 69.080], ["M9", 46.800, 72.280],
+  ["M9", 91.600, 59.480], ["M9", 91.600, 62.680], ["M9", 91.600, 65.880], ["M9", 91.600, 69.080], ["M9", 91.600, 72.280],
+  ["M9", 97.200, 59.480], ["M9", 97.200, 62.680], ["M9", 97.200, 65.880], ["M9", 97.200, 69.080], ["M9", 97.200, 72.280],
+  ["M9", 142.000, 59.480], ["M9", 142.000, 62.680], ["M9", 142.000, 65.880], ["M9", 142.000, 69.080], ["M9", 142.000, 72.280],
+  ["M9", 147.600, 59.480], ["M9", 147.600, 62.680], ["M9", 147.600, 65.880], ["M9", 147.600, 69.080], ["M9", 147.600, 72.280],
+  ["M9", 192.400, 59.480], ["M9", 192.400, 62.680], ["M9", 192.400, 65.880], ["M9", 192.400, 69.080], ["M9", 192.400, 72.280],
+  ["M9", 198.000, 59.480], ["M9", 198.000, 62.680], ["M9", 198.000, 65.880], ["M9", 198.000, 69.080], ["M9", 198.000, 72.280],
+  ["M9", 237.200, 59.480], ["M9", 237.200, 62.680], ["M9", 237.200, 65.880], ["M9", 237.200, 69.080], ["M9", 237.200, 72.280],
+  ["M9", 242.800, 59.480], ["M9", 242.800, 62.680], ["M9", 242.800, 65.880], ["M9", 242.800, 69.080], ["M9", 242.800, 72.280],
+  ["M9", 248.400, 59.480], ["M9", 248.400, 62.680], ["M9", 248.400, 65.880], ["M9", 248.400, 69.080], ["M9", 248.400, 72.280],
+  ["M9", 287.600, 59.480], ["M9", 287.600, 62.680], ["M9", 287.600, 65.880], ["M9", 287.600, 69.080], ["M9", 287.600, 72.280],
+  ["M9", 293.200, 59.480], ["M9", 293.200, 62.680], ["M9", 293.200, 65.880], ["M9", 293.200, 69.080], ["M9", 293.200, 72.280],
+  ["M9", 298.800, 59.480], ["M9", 298.800, 62.680], ["M9", 298.800, 65.880], ["M9", 298.800, 69.080], ["M9", 298.800, 72.280],
+  ["M9", 338.000, 59.480], ["M9", 338.000, 62.680], ["M9", 338.000, 65.880], ["M9", 338.000, 69.080], ["M9", 338.000, 72.280],
+  ["M9", 343.600, 59.480], ["M9", 343.600, 62.680], ["M9", 343.600, 65.880], ["M9", 343.600, 69.080], ["M9", 343.600, 72.280],
+  ["M9", 349.200, 59.480], ["M9", 349.200, 62.680], ["M9", 349.200, 65.880], ["M9", 349.200, 69.080], ["M9", 349.200, 72.280],
+  ["M9", 388.400, 59.480], ["M9", 388.400, 62.680], ["M9", 388.400, 65.880], ["M9", 388.400, 69.080], ["M9", 388.400, 72.280],
+  ["M9", 394.000, 59.480], ["M9", 394.000, 62.680], ["M9", 394.000, 65.880], ["M9", 394.000, 69.080], ["M9", 394.000, 72.280],
+  ["M9", 399.600, 59.480], ["M9", 399.600, 62.680], ["M9", 399.600, 65.880], ["M9", 399.600, 69.080], ["M9", 399.600, 72.280],
+  ["M9", 438.800, 59.480], ["M9", 438.800, 62.680], ["M9", 438.800, 65.880], ["M9", 438.800, 69.080], ["M9", 438.800, 72.280],
+  ["M9", 444.400, 59.480], ["M9", 444.400, 62.680], ["M9", 444.400, 65.880], ["M9", 444.400, 69.080], ["M9", 444.400, 72.280],
+  ["M9", 450.000, 59.480], ["M9", 450.000, 62.680], ["M9", 450.000, 65.880], ["M9", 450.000, 69.080], ["M9", 450.000, 72.280],
+  ["M9", 489.200, 59.480], ["M9", 489.200, 62.680], ["M9", 489.200, 65.880], ["M9", 489.200, 69.080], ["M9", 489.200, 72.280],
+  ["M9", 494.800, 59.480], ["M9", 494.800, 62.680], ["M9", 494.800, 65.880], ["M9", 494.800, 69.080], ["M9", 494.800, 72.280],
+  ["M9", 500.400, 59.480], ["M9", 500.400, 62.680], ["M9", 500.400, 65.880], ["M9", 500.400, 69.080], ["M9", 500.400, 72.280],
+  ["M9", 539.600, 59.480], ["M9", 539.600, 62.680], ["M9", 539.600, 65.880], ["M9", 539.600, 69.080], ["M9", 539.600, 72.280],
+  ["M9", 545.200, 59.480], ["M9", 545.200, 62.680], ["M9", 545.200, 65.880], ["M9", 545.200, 69.080], ["M9", 545.200, 72.280],
+  ["M9", 550.800, 59.480], ["M9", 550.800, 62.680], ["M9", 550.800, 65.880], ["M9", 550.800, 69.080], ["M9", 550.800, 72.280],
+  ["M9", 590.000, 59.480], ["M9", 590.000, 62.680], ["M9", 590.000, 65.880], ["M9", 590.000, 69.080], ["M9", 590.000, 72.280],
+  ["M9", 595.600, 59.480], ["M9", 595.600, 62.680], ["M9", 595.600, 65.880], ["M9", 595.600, 69.080], ["M9", 595.600, 72.280],
+  ["M9", 601.200, 59.480], ["M9", 601.200, 62.680], ["M9", 601.200, 65.880], ["M9", 601.200, 69.080], ["M9", 601.200, 72.280],
+  ["M9", 640.400, 59.480], ["M9", 640.400, 62.680], ["M9", 640.400, 65.880], ["M9", 640.400, 69.080], ["M9", 640.400, 72.280],
+  ["M9", 646.000, 59.480], ["M9", 646.000, 62.680], ["M9", 646.000, 65.880], ["M9", 646.000, 69.080], ["M9", 646.000, 72.280],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
@@ -51,15 +132,15 @@ model = ["sim/fakeram_32x46.sv"]
 
 [[macro]]
 name = "dir_bank"
-lef = "build/dir_bank/results/asap7/dir_bank/base/dir_bank.lef"
-gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
-lib = { slow = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_slow.lib", typical = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_typ.lib", fast = "build/dir_bank/results/asap7/dir_bank/base/dir_bank_fast.lib" }
+lef = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank.lef"
+gds = "build/dir_bank/results/asap7/dir_bank/$partition_variant/6_final.gds"
+lib = { slow = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_slow.lib", typical = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_typ.lib", fast = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_fast.lib" }
 
 [[macro]]
 name = "dir_tracker"
-lef = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker.lef"
-gds = "build/dir_tracker/results/asap7/dir_tracker/base/6_final.gds"
-lib = { slow = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_slow.lib", typical = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_typ.lib", fast = "build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker_fast.lib" }
+lef = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker.lef"
+gds = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/6_final.gds"
+lib = { slow = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_slow.lib", typical = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_typ.lib", fast = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -92,8 +173,13 @@ reason = "request and acknowledge of the four-phase register crossing, each thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_crossing.held_*", "u_reg_crossing.answer_*"]
-reason = "request and answer words held still from before the request or acknowledge rises until the handshake ends"
+from = ["u_reg_crossing.held_*", "u_reg_crossing.response_*"]
+reason = "request and answer words held still from before the request or acknowledge rises until the handshake ends; synthesis names the answer registers after the response outputs that they drive"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tracker.cxl_m2s_req_data*", "u_tracker.rsp_data*", "u_bank0.rsp_data*", "u_bank1.rsp_data*", "u_bank2.rsp_data*", "u_bank3.rsp_data*"]
+reason = "the partitions drive the status bits of their responses and the fixed M2S header fields (LD-ID, TC, spare, upper Tag bits, SnpType, MetaField, MemOpcode bits 3 to 1) from tie cells, so their timing views have no arc to those pins and the bits never change"
 
 [[coverage.exclude]]
 module = "dir_bist_seq"

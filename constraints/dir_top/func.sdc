@@ -16,6 +16,17 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::SIGNOFF_MODE]} {
   # no shift in functional mode
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en only switches in shift, whose 100 MHz clock gives it eight core
+  # periods. timed at one, its tree across the strip missed by 0.43 ns once
+  # the top registers were delayed to the partitions' insertion, and repair
+  # chased 884 scan enables. hold keeps the single-cycle check.
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 7 -hold -from [get_ports scan_en]
+  # the ring_clk flops take scan_en across the clock crossing, whose bound
+  # of one core period would otherwise hold it there
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] \
+    [expr {8 * [get_property [get_clocks core_clk] period]}]
 }
 
 # the SRAM test select registers are seen only when the partitions are read

@@ -15,14 +15,22 @@ export SYNTH_BLACKBOXES = dir_bank dir_tracker fakeram_256x128 fakeram_32x46
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackboxes.tcl
 
 # hardened partitions
-# Placed views, one Liberty file a corner from sessions of their own. They are kept out of ADDITIONAL_LIBS,
+# Routed views, one Liberty file a corner from sessions of their own. They are kept out of ADDITIONAL_LIBS,
 # because synthesis would then check the black boxes' parameters against the Liberty cells.
-PARTITION_RESULTS = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base
+# PARTITION_VARIANT names the partitions' flow variant (the results folder) that holds the views.
+PARTITION_VARIANT = base
+PARTITION_RESULTS = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT)
 export ADDITIONAL_LEFS = $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block).lef)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
   $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
+# each partition's final layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/6_final.gds)
+# each partition's clock report of its final stage (make clock-dir_bank CLOCK_STAGE=6_final), whose mean
+# register latency the top's tree balances against
+export PARTITION_CLOCK_REPORTS = $(foreach block,dir_bank dir_tracker,\
+  $(PROJECT_ROOT)/build/$(block)/reports/asap7/$(block)/$(PARTITION_VARIANT)/clock_6_final.rpt)
 
 # floorplan
 # One row of partitions west to east: u_bank0, u_bank1, the hub, u_bank2, u_bank3, with 8.64 um channels
@@ -51,8 +59,22 @@ export MACRO_ROWS_HALO_Y = 1
 export SCAN_EXCLUDE = *_sync.stage1*
 # core_clk and ring_clk flops on chains of their own, the counts read from the package
 export SCAN_REGIONS = core core_clk TOP_CORE_SCAN_CHAINS ring ring_clk TOP_RING_SCAN_CHAINS
+# The hub is 21.6 um tall and holds several flops a row in a 10 um column, so a chain in 10 um columns stepped
+# back almost a column at every row change, and legalization (up to 1.6 um a flop) took one step past the
+# 10 um that the floorplan check allows. Columns of 5.4 um keep every step back under 6 um and shorten the
+# chains' wire by a quarter.
+export SCAN_COLUMN_WIDTH = 5.4
+
+# clock tree
+# the partitions' clock pins are held off the register tree and get branches of their own after it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
 
 # routing
 # the top routes signals up to M7 and keeps M8 and M9 for its grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# chain-end buffers, then global routes with M6 and M7 in full over the partitions
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
+# the partitions' clock branches balanced again on the global routes, then the common repair
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top_repair.tcl

@@ -214,18 +214,23 @@ foreach line [split $slews \n] {
 
 # setup, then hold with the delay cells freed as at the clock tree stage
 repair_timing -setup -setup_margin [sta::time_sta_ui $setup_margin] -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -setup_margin [sta::time_sta_ui $setup_margin] -hold_margin [sta::time_sta_ui $hold_margin] \
-  -max_buffer_percent 40 -verbose
-set corrected 0
-foreach entry $offsets {
-  lassign $entry corner name offset
-  if { [hold_slack $name $corner] - $offset < $hold_margin } {
-    rsz::repair_hold_pin [endpoint_pin $name] $setup_margin [expr { $hold_margin + $offset }] 0 0.4 10000
-    incr corrected
+# ECO_REPAIR_HOLD = 0 leaves hold as it is (see flow/eco.mk)
+if { ![info exists ::env(ECO_REPAIR_HOLD)] || $::env(ECO_REPAIR_HOLD) } {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -setup_margin [sta::time_sta_ui $setup_margin] -hold_margin [sta::time_sta_ui $hold_margin] \
+    -max_buffer_percent 40 -verbose
+  set corrected 0
+  foreach entry $offsets {
+    lassign $entry corner name offset
+    if { [hold_slack $name $corner] - $offset < $hold_margin } {
+      rsz::repair_hold_pin [endpoint_pin $name] $setup_margin [expr { $hold_margin + $offset }] 0 0.4 10000
+      incr corrected
+    }
   }
+  utl::report "ECO: $corrected endpoints repaired again for the hold of their own corner"
+} else {
+  utl::report "ECO: hold not repaired"
 }
-utl::report "ECO: $corrected endpoints repaired again for the hold of their own corner"
 
 # legalize new and resized cells only
 set locked {}

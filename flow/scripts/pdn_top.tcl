@@ -1,3 +1,6 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -10,8 +13,32 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 across the middle of every partition
+# The drop analysis feeds a partition's current in at the middle of each of its M5 strap pins. A middle
+# that falls between two M8 straps of its net reaches them over up to 3 um of 0.12 um M5, which alone
+# cost the tracker 1.2% of VDD. A VDD strap therefore covers the banks' middle line 0.2 um above its lower
+# edge, the tracker's middle line lies exactly two pitches lower, and each VSS strap lies 0.5 um below its
+# VDD strap. Straps of 0.8 um may stand that close, where 1.6 um ones need 1.0 um, and their via stacks to
+# the partitions' pins take half as many of the M6 tracks over the partitions.
+set core_bottom [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+set bank [[$block findInst u_bank0] getBBox]
+set tracker [[$block findInst u_tracker] getBBox]
+set bank_middle [expr { ([$bank yMin] + [$bank yMax]) / 2.0 / $dbu }]
+set tracker_middle [expr { ([$tracker yMin] + [$tracker yMax]) / 2.0 / $dbu }]
+set m8_pitch [expr { ($bank_middle - $tracker_middle) / 2 }]
+if { $m8_pitch < 4.5 || $m8_pitch > 12 } {
+  utl::error FLW 143 "partition middles $bank_middle and $tracker_middle um give an M8 pitch of $m8_pitch um"
+}
+set m8_width 0.8
+set m8_spacing 0.5
+set m8_offset [expr { fmod($bank_middle - 0.2 - $m8_spacing - $m8_width / 2 - $core_bottom, $m8_pitch) }]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+
+# M9 takes 57% of its area for the two rails
+# The bumps stand in one row along the middle of the strip, so the current runs up to 66 um north and south
+# on M9, which is thin (about 0.4 ohm a square).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}
@@ -20,13 +47,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # via stacks from the M8 straps down to the partitions' M5 strap pins
+# The core's M5 straps stop 0.5 um short of a partition. At the rows' 1 um keep-out they lost their vias to
+# the first VDD rail above the tracker, which then fed its row over 60 um of M2 (30 mV of drop).
 set block_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] eq "BLOCK" && [$master getName] ni $block_masters } {
     lappend block_masters [$master getName]
   }
 }
-define_pdn_grid -name partitions -macro -cells $block_masters -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+define_pdn_grid -name partitions -macro -cells $block_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M5 M8}

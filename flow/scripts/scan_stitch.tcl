@@ -111,9 +111,11 @@ foreach {region clock parameter} $::env(SCAN_REGIONS) {
     list [lindex [$inst getLocation] 0] $inst
   }]]
 
-  # Inside a share the chain snakes through 10 um columns, up one and down the next,
-  # so that it runs west to east without crossing the whole height at every flop.
-  set column_width [expr { 10 * $dbu }]
+  # Inside a share the chain snakes through columns, 10 um wide unless SCAN_COLUMN_WIDTH says otherwise,
+  # up one and down the next, so that it runs west to east without crossing the whole height at every flop.
+  # A step back inside a column is at most the column's width.
+  set column_um [expr { [info exists ::env(SCAN_COLUMN_WIDTH)] ? $::env(SCAN_COLUMN_WIDTH) : 10 }]
+  set column_width [expr { round($column_um * $dbu) }]
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set first [expr { $chain * $count / $chains }]
     set last [expr { ($chain + 1) * $count / $chains - 1 }]
