@@ -106,6 +106,11 @@ if {[catch {
   # constraints of the mode, read as sign-off reads them
   set ::SIGNOFF_MODE $mode
   set ::SIGNOFF_CORNER $corner
+  # With the tree in the netlists, the port budgets count from the mean register arrival, which the
+  # SDC measures only on propagated clocks.
+  if {$spef_read} {
+    set ::clock_tree_built 1
+  }
   set sdc [setting FLAT_SDC [file join $root constraints $top $mode.sdc]]
   if {![file exists $sdc]} {
     error "missing SDC $sdc"
