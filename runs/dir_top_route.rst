@@ -84,18 +84,38 @@ Flat timing
 budgets before the clocks were propagated, so every input counted from an ideal edge (hold -456 ps); the
 script now sets ``::clock_tree_built`` before the SDC when SPEF is read. The run after the fix:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   flat timing func slow: 115838 cells, 6 SPEF files
-   setup worst -73.8 ps, total -460.9 ps
-   hold worst 2.5 ps, total 0.0 ps
-   flat timing mbist slow: 115838 cells, 6 SPEF files
-   setup worst -25.7 ps, total -164.0 ps
-   hold worst 2.5 ps, total 0.0 ps
+   * - mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - func
+     - -73.8 ps (TNS -460.9 ps)
+     - +2.5 ps
+     - +314.4 ps
+     - -3.5 ps (TNS -63.3 ps)
+   * - mbist
+     - -25.7 ps (TNS -164.0 ps)
+     - +2.5 ps
+     - +323.7 ps
+     - -3.5 ps (TNS -63.3 ps)
+   * - shift
+     - +4,627.1 ps
+     - +3.4 ps
+     - +4,726.1 ps
+     - -6.6 ps
 
 The failing setup paths in func mode run from the top's ``scan_in`` ports into the SI pins of u_bank0's
 late data registers (``scan_in[13]`` to ``u_bank0/read_data[404]``, -73.8 ps), through eight hold buffers at
 the top and seven inside the bank. The functional modes give scan inputs half a core period, and each level
 met that budget alone, but flat the two levels' hold buffers add up. In mbist mode the tracker's own setup
-miss (``push_q`` to ``g_line[3]``, -25.7 ps) leads. The bank netlist in this session is the one after its ECO
-stage and the tracker's is from its run 5, so the flat session is not the layout that the top's run judged.
+miss (``push_q`` to ``g_line[3]``, -25.7 ps) leads. The hold misses at FF are the tracker's scan shift paths
+between queue words (``line_next[4][4]`` to ``g_queue[1].u_queue.g_storage[1].word[80]``, -3.5 ps flat
+against -2.7 ps in the tracker's own run), so hold inside a block reads about 1 ps worse flat. In shift mode at FF the one miss is the credit input
+``cxl_m2s_req_credit`` into the tracker's ``m2s_credit_q`` (-6.6 ps), with a hold budget of 0 from the top's
+port. The bank
+netlist in this session is the one after its ECO stage and the tracker's is from its run 5, so the flat
+session is not exactly the layout that the top's run judged.
