@@ -33,14 +33,15 @@ final: dir_bank-finish dir_tracker-finish
 # the ECO stage on each routed level (flow variant eco)
 include flow/eco.mk
 
-# every level from a clean checkout to GDS, the ECO stage of each, the partitions' views for the top,
+# every level from a clean checkout to GDS, the ECO stage of the bank and the top, the partitions' views,
 # a whole sign-off run of every level and the project's own checks on the final netlists
 .PHONY: signoff
 signoff:
 	$(MAKE) dir_bank-finish dir_tracker-finish
-	$(MAKE) eco-dir_bank eco-dir_tracker
+	$(MAKE) eco-dir_bank
 	$(MAKE) abstracts
-	$(MAKE) clock-dir_bank clock-dir_tracker CLOCK_STAGE=6_final CLOCK_VARIANT=eco
+	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=eco
+	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final
 	$(MAKE) dir_top-finish
 	$(MAKE) eco-dir_top
 	status=0; for level in $(LEVELS); do \
@@ -52,16 +53,19 @@ signoff:
 # partition views for the top
 # Each corner is written in a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
-# The views come from the ECO stage's variant, which holds the routed database that sign-off reads.
+# The views come from the variant that holds the routed database that sign-off reads: the ECO stage's
+# for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231.
 VIEW_STAGE ?= 6_final
 VIEW_VARIANT ?= eco
+VIEW_VARIANT_dir_bank = $(VIEW_VARIANT)
+VIEW_VARIANT_dir_tracker = $(if $(filter eco,$(VIEW_VARIANT)),base,$(VIEW_VARIANT))
 define view_rules
 abstract-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
@@ -113,7 +117,7 @@ $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level))))
 # insertion delay and skew of a stage, and at the top across levels from the partitions' routed reports
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_VARIANT ?= base
-CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/$(VIEW_VARIANT)/clock_6_final.rpt)
+CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/$(VIEW_VARIANT_$(block))/clock_6_final.rpt)
 define clock_rules
 clock-$(1):
 	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(CLOCK_VARIANT) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SDC=$(call stage_sdc,$(CLOCK_STAGE)) \

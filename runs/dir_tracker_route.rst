@@ -139,3 +139,22 @@ and the bench at the top still passes its 14 items.
 
 The slack, slew and port-buffer misses are left for an ECO on the routed database, and the mutant survivors
 for new bench checks.
+
+ECO stage
+---------
+
+``make eco-dir_tracker`` was run twice on run 5. With hold repair it added 1,274 cells (hold buffers for 67
+endpoints that missed by 2.7 ps at most, with the per-corner margins of 3,333 endpoints), and without it 24
+cells and 29 resized cells for the three scan inputs, the slew and the setup misses. Its own reads after the
+repair were clean apart from hold (setup +0.025 ns at SS, no slew miss). Both incremental routes stopped on
+pins without an access point, each time on a scan pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin ndr_retire\[19\]$_SDFF_PN0_/SE does not have access point
+   ECO: DRT-1231 on 1 nets, their wires destroyed, routing again
+   [ERROR DRT-1231] Pin g_queue\[1\].u_queue.g_storage\[2\].word\[60\]$_DFF_P_/SI does not have access point
+
+The ECO destroys the wires of the named nets and routes once more, and the second attempt met another such
+pin after two iterations (25 minutes on 8 threads). The tracker's sign-off therefore reads the flow's own
+final stage (``variant = "base"``), its views come from there, and its misses stay in ``signoff/pending``.

@@ -1,9 +1,10 @@
 include = "signoff/dir_top.limits.toml"
 design = "designs/dir_top.json"
 
-# the partitions' flow variant whose views the top was built on, as PARTITION_VARIANT in flow/dir_top/config.mk
+# the partitions' flow variants whose views the top is built on, as PARTITION_VARIANT_* in flow/dir_top/config.mk
 [vars]
-partition_variant = "base"
+bank_variant = "eco"
+tracker_variant = "base"
 
 [files]
 synth = "build/dir_top/results/asap7/dir_top/base/1_2_yosys.v"
@@ -132,15 +133,15 @@ model = ["sim/fakeram_32x46.sv"]
 
 [[macro]]
 name = "dir_bank"
-lef = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank.lef"
-gds = "build/dir_bank/results/asap7/dir_bank/$partition_variant/6_final.gds"
-lib = { slow = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_slow.lib", typical = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_typ.lib", fast = "build/dir_bank/results/asap7/dir_bank/$partition_variant/dir_bank_fast.lib" }
+lef = "build/dir_bank/results/asap7/dir_bank/$bank_variant/dir_bank.lef"
+gds = "build/dir_bank/results/asap7/dir_bank/$bank_variant/6_final.gds"
+lib = { slow = "build/dir_bank/results/asap7/dir_bank/$bank_variant/dir_bank_slow.lib", typical = "build/dir_bank/results/asap7/dir_bank/$bank_variant/dir_bank_typ.lib", fast = "build/dir_bank/results/asap7/dir_bank/$bank_variant/dir_bank_fast.lib" }
 
 [[macro]]
 name = "dir_tracker"
-lef = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker.lef"
-gds = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/6_final.gds"
-lib = { slow = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_slow.lib", typical = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_typ.lib", fast = "build/dir_tracker/results/asap7/dir_tracker/$partition_variant/dir_tracker_fast.lib" }
+lef = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/dir_tracker.lef"
+gds = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/6_final.gds"
+lib = { slow = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/dir_tracker_slow.lib", typical = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/dir_tracker_typ.lib", fast = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/dir_tracker_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,9 +1,10 @@
 include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
 
-# the layout after the ECO stage (flow variant eco); -D variant=base reads the flow's own final stage
+# The flow's own final stage: the tracker's ECO stage stopped twice in its incremental route on pins without
+# an access point (DRT-1231), so its sign-off reads base. -D variant=eco reads an ECO layout once one exists.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/dir_tracker/results/asap7/dir_tracker/base/1_2_yosys.v"

@@ -17,9 +17,12 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackboxes.tcl
 # hardened partitions
 # Routed views, one Liberty file a corner from sessions of their own. They are kept out of ADDITIONAL_LIBS,
 # because synthesis would then check the black boxes' parameters against the Liberty cells.
-# PARTITION_VARIANT names the partitions' flow variant (the results folder) that holds the views.
-PARTITION_VARIANT = base
-PARTITION_RESULTS = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT)
+# PARTITION_VARIANT_<block> names the flow variant (the results folder) that holds a partition's views: the
+# ECO stage's for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231.
+# Route 1 of the top was built on base views of both.
+PARTITION_VARIANT_dir_bank = eco
+PARTITION_VARIANT_dir_tracker = base
+PARTITION_RESULTS = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT_$(1))
 export ADDITIONAL_LEFS = $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block).lef)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
   $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
@@ -30,7 +33,7 @@ export ADDITIONAL_GDS = $(foreach block,dir_bank dir_tracker,$(call PARTITION_RE
 # each partition's clock report of its final stage (make clock-dir_bank CLOCK_STAGE=6_final), whose mean
 # register latency the top's tree balances against
 export PARTITION_CLOCK_REPORTS = $(foreach block,dir_bank dir_tracker,\
-  $(PROJECT_ROOT)/build/$(block)/reports/asap7/$(block)/$(PARTITION_VARIANT)/clock_6_final.rpt)
+  $(PROJECT_ROOT)/build/$(block)/reports/asap7/$(block)/$(PARTITION_VARIANT_$(block))/clock_6_final.rpt)
 
 # floorplan
 # One row of partitions west to east: u_bank0, u_bank1, the hub, u_bank2, u_bank3, with 8.64 um channels

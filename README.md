@@ -55,7 +55,7 @@ The tools come with the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME
 | `make dir_bank-<stage>` | any flow stage of one level (also `dir_tracker-`, `dir_top-`) |
 | `make eco-dir_bank` | the ECO stage on one routed level (also `eco-dir_tracker`, `eco-dir_top`), in the flow variant eco |
 | `make checks` | the project's own checks on the final netlists: scan shift, MBIST, four-state reset, SLVT share and flat timing with extracted parasitics |
-| `make signoff` | every level to GDS with its ECO stage, the partitions' views, a whole `signoff run` of each level and `make checks` |
+| `make signoff` | every level to GDS, the ECO stage of the bank and the top, the partitions' views, a whole `signoff run` of each level and `make checks` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 
