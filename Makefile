@@ -33,7 +33,7 @@ final: dir_bank-finish dir_tracker-finish
 # the ECO stage on each routed level (flow variant eco)
 include flow/eco.mk
 
-# every level from a clean checkout to GDS, the ECO stage of the bank and the top, the partitions' views,
+# every level from a clean checkout to GDS, the ECO stage of the bank, the partitions' views,
 # a whole sign-off run of every level and the project's own checks on the final netlists
 .PHONY: signoff
 signoff:
@@ -43,7 +43,6 @@ signoff:
 	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=eco
 	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final
 	$(MAKE) dir_top-finish
-	$(MAKE) eco-dir_top
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
 	done; \
@@ -54,7 +53,9 @@ signoff:
 # Each corner is written in a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
 # The views come from the variant that holds the routed database that sign-off reads: the ECO stage's
-# for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231.
+# for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231. The top's
+# ECO stage stops in its setup repair with GRT-0703 (a pin position with no global-route segment), so
+# the top too is signed off from its own final stage.
 VIEW_STAGE ?= 6_final
 VIEW_VARIANT ?= eco
 VIEW_VARIANT_dir_bank = $(VIEW_VARIANT)

@@ -69,8 +69,10 @@ The crossings and unconstrained endpoints come from partition outputs that are t
 partitions, which their timing views show without an arc. The top's SDC now holds those pins at 0, and
 ``signoff/dir_top.toml`` lists them as static crossings and names the register crossing's answer words as
 synthesis does (``response_*``). ``signoff run signoff/dir_top.toml --only constrained,crossings`` then
-passes both (26 of 26 and 10 of 10 items). The hold and slew misses are for the ECO stage, which was not run
-on the top. The drc failures are in the top's grid: its M6 straps are wider than the 640 nm that M6 allows
+passes both (26 of 26 and 10 of 10 items). The hold and slew misses were left for the ECO stage. ``make eco-dir_top`` read the same misses on its own
+(setup -31.5 ps at SS on five scan inputs into u_bank0, hold -2.1 ps at FF, 7 slew pins), buffered one input
+port and stopped in its setup repair with ``[ERROR GRT-0703] No segment was found in the routing that connects
+to the pin position``, so the top is signed off from its own final stage and the misses stay pending. The drc failures are in the top's grid: its M6 straps are wider than the 640 nm that M6 allows
 vertically, and its M6 to M7 via arrays stand closer than V6 spacing allows. They need a change to
 ``flow/scripts/pdn_top.tcl`` (narrower M6 straps, a ``-cut_pitch`` on the M6 to M7 connection) and a new
 run from the floorplan, which was not made. The levels check fails because the top was built on the

@@ -38,7 +38,7 @@ Open items, each in `signoff/pending` with its figure:
 
 - dir_bank: the port skew of two late data registers (65 ps against 58.8 ps).
 - dir_tracker: setup (-27 ps), hold (-2.7 ps), slew on 24 scan-enable pins, three unbuffered scan inputs, and mutants (24 of 30 against 85%). Its ECO stage stopped on pin access (DRT-1231) and is not in its sign-off run.
-- dir_top: hold (-1.4 ps) and slew (7 pins) without an ECO stage, DRC in its own power grid (M6 strap width and M6 to M7 via spacing, which need a run from the floorplan), and levels, since the top was built on the partitions' views from before their ECO stage.
+- dir_top: hold (-1.4 ps) and slew (7 pins), since its ECO stage stops in the setup repair (GRT-0703), DRC in its own power grid (M6 strap width and M6 to M7 via spacing, which need a run from the floorplan), and levels, since the top was built on the partitions' views from before their ECO stage.
 - Flat timing across both levels (`make flat-timing`) fails setup by 74 ps on scan input paths into u_bank0 in the functional modes, where the hold buffers of both levels add up, and hold by up to 6.6 ps at FF (the tracker's scan paths, and the M2S credit input in shift mode). It is listed in `runs/dir_top_route.rst`.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro. `make signoff` rebuilds every level from a clean checkout and runs every check, but it has not been run end to end in one go: the results above come from the stages run one at a time, as `runs/` records.
@@ -55,7 +55,7 @@ The tools come with the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME
 | `make dir_bank-<stage>` | any flow stage of one level (also `dir_tracker-`, `dir_top-`) |
 | `make eco-dir_bank` | the ECO stage on one routed level (also `eco-dir_tracker`, `eco-dir_top`), in the flow variant eco |
 | `make checks` | the project's own checks on the final netlists: scan shift, MBIST, four-state reset, SLVT share and flat timing with extracted parasitics |
-| `make signoff` | every level to GDS, the ECO stage of the bank and the top, the partitions' views, a whole `signoff run` of each level and `make checks` |
+| `make signoff` | every level to GDS, the ECO stage of the bank, the partitions' views, a whole `signoff run` of each level and `make checks` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 
