@@ -296,3 +296,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 5,435 um2
      - 56.7%
      - ``dir_tracker_route.rst``
+   * - dir_top
+     - route 1 (on the partitions' routed views before their ECO stage)
+     - GDS, sign-off
+     - +0.077 ns
+     - 0.000 ns
+     - -0.001 ns
+     - 0
+     - 39,238 markers in 3 rules of the top's grid (86,312 markers of stock rules)
+     - 1,451 um2 (top cells)
+     - 84.8% (partitions included)
+     - ``dir_top_route.rst``
