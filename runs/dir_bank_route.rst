@@ -246,3 +246,8 @@ It ended ``SIGNOFF FAIL`` only because the pending rows of the setup, hold and s
 and the tool asks for them to be removed once nothing fails under them. They were removed, so the port skew
 of the two late data registers is the bank's only open item. The ECO's own fast-corner read (-0.6 ps on two
 endpoints) was 4.9 ps more pessimistic than sign-off's +4.3 ps.
+
+The whole run was repeated on the same ECO database once the pending rows were removed and the bench had
+gained ``+test=evictions`` (``signoff run signoff/dir_bank.toml -j 8 --record``, 10 minutes). It ends
+``SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: clocks``, with bench 15 of 15, gatesim 22 of 22
+and the port skew as the only open item.
