@@ -249,5 +249,5 @@ endpoints) was 4.9 ps more pessimistic than sign-off's +4.3 ps.
 
 The whole run was repeated on the same ECO database once the pending rows were removed and the bench had
 gained ``+test=evictions`` (``signoff run signoff/dir_bank.toml -j 8 --record``, 10 minutes). It ends
-``SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: clocks``, with bench 15 of 15, gatesim 22 of 22
+``SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: clocks``, with bench 14 of 14, gatesim 22 of 22
 and the port skew as the only open item.
