@@ -82,3 +82,7 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 30000
+
+[[goal]]
+figure = "die_area_um2"
+max = 87430
