@@ -35,5 +35,9 @@ proc crossing_budget {outside ports} {
 # port register, so it keeps half the period inside
 port_budget $core [expr {round(0.5 * $core_period)}] core_rst_n
 
-# scan, half the period as at the top
-port_budget $core [expr {round(0.5 * $core_period)}] {scan_en scan_in scan_out}
+# scan
+# The top gives its scan ports half the period outside and a quarter for its own wire to or from the
+# partition pin, so the partition keeps the last quarter inside in every mode. scan_en is held in func
+# and mbist, and keeps half the period as at the top.
+port_budget $core [expr {round(0.5 * $core_period)}] scan_en
+port_budget $core [expr {round(0.75 * $core_period)}] {scan_in scan_out}

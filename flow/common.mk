@@ -73,10 +73,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export SLEW_MARGIN = 20
 
 # timing repair
-# fakeram inputs need about 50 ps of hold at every corner, and hold inside a partition reads worse in flat timing
-export HOLD_SLACK_MARGIN = 0.020
-# a little setup margin, since legalization after the repair costs a few picoseconds
-export SETUP_SLACK_MARGIN = 0.010
+# The resizer reads both margins in the Liberty time unit, which is ps in ASAP7. Detailed routing and
+# extraction took up to 15 ps of setup slack from the global routes, so setup repair aims 15 ps above zero.
+# Hold lost up to 5 ps the same way and reads 4 to 6 ps worse again in flat timing than inside the
+# partition alone, so hold repair aims 10 ps above zero (specification, section Sizes and margins).
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 # every failing endpoint is repaired, not only the worst
 export TNS_END_PERCENT = 100
 
