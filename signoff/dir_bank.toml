@@ -23,7 +23,7 @@ name = "shift"
 sdc = ["constraints/dir_bank/shift.sdc"]
 
 # the outside takes 65% of the period at every partition input, 80% at every
-# output and half at the reset and scan ports
+# output and half at the reset and scan enable ports
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
@@ -31,6 +31,13 @@ input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# scan data ports take the top's half period and a quarter for the top's own wire to the partition pin
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.882]
+output_ns = [0.0, 0.882]
 
 [[timing.port]]
 name = ["req_*", "rsp_*", "msg_*", "token_*", "fill_*", "ecc_*", "idle", "clearing", "mbist_*"]
