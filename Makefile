@@ -33,6 +33,9 @@ final: dir_bank-finish dir_tracker-finish
 # the ECO stage on each routed level (flow variant eco)
 include flow/eco.mk
 
+# hand-off views of the signed-off levels
+-include flow/handoff.mk
+
 # every level from a clean checkout to GDS, the ECO stage of the bank, the partitions' views,
 # a whole sign-off run of every level and the project's own checks on the final netlists
 .PHONY: signoff

@@ -697,3 +697,10 @@ A budget is the external delay of a port, counted from the mean clock arrival at
      - 4,965 ps
 
 The block's share must also cover the 5% derate and the register's setup or clock-to-output time. The ring budget leaves the most room, which is what allows its ports to be registered in the hub rather than at the strip's ends. The budgets of the partitions' own ports, which leave 494 ps of the top's wiring for one crossing of the strip, are given in :doc:`integration`, section Partition budgets.
+
+In func and mbist ``scan_en`` is held low, so no scan flop takes its scan input and ``scan_out`` carries a functional register's value that nobody reads. The scan data ports are still timed in those modes at the core period, with no exception, so that a chain's first and last stages meet the same single-cycle checks in every mode. The top gives its ``scan_in`` and ``scan_out`` ports half the period outside (588 ps). A chain of a partition passes through the top between the port and the partition pin, so the top keeps a quarter of the period (294 ps) for that wire and its buffers, and the partition's ``scan_in`` and ``scan_out`` pins take three quarters outside (882 ps), which leaves the partition 294 ps for its port buffer and the route to the chain's first or last flop. A partition pin's budget is then the top's budget plus the top's own share, and the two levels add up to one period in flat timing. The minimum external delay stays zero at both levels, so each level meets hold on its own side of the pin. ``scan_en`` keeps half the period at both levels, because it is held in every mode but shift.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs setup to 15 ps and hold to 10 ps above zero at every level. Detailed routing and extraction took up to 15 ps of setup slack from the global routes of the first routed runs (bank routes 2 and 4, tracker run 5 in ``runs/runs.rst``), and up to 5 ps of hold. Hold inside a partition also reads 4 to 6 ps worse in flat timing than in the partition's own run, and the hold margin covers both. The margins are given to the resizer in its time unit, which is ps in ASAP7.
