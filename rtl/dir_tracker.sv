@@ -72,6 +72,8 @@ module dir_tracker
   localparam int MERGE_CREDIT_BITS = 3;
   localparam int PAYLOAD_BITS      = 2 + CLUSTER_BITS + HOST_TAG_BITS;
   localparam int SRAM_WIDTH        = 46;
+  localparam int PUSH_GROUP        = 8;
+  localparam int PUSH_COPIES       = TRACKERS / PUSH_GROUP;
 
   localparam logic [3:0] STATE_FREE             = 4'd0;
   localparam logic [3:0] STATE_TOKEN            = 4'd1;
@@ -149,12 +151,17 @@ module dir_tracker
   logic [TRACKER_BITS-1:0] replay_head [BANKS];
   logic [TRACKER_BITS-1:0] replay_tail [BANKS];
   logic                    push_q;
+  logic [PUSH_COPIES-1:0]  push_copy_q;
   logic [TRACKERS-1:0]     push_owner_q;
   logic [1:0]              push_meta_q;
   logic [TRACKERS-1:0]     evict_held;
 
   // an eviction decided in the allocation stage is linked one cycle later, and already counts for retirement
-  assign evict_held = evict_valid | (push_owner_q & {TRACKERS{push_q}});
+  always_comb begin
+    for (int e = 0; e < TRACKERS; e++) begin
+      evict_held[e] = evict_valid[e] | (push_owner_q[e] & push_copy_q[e / PUSH_GROUP]);
+    end
+  end
 
   // state decode
   logic [TRACKERS-1:0] is_free;
@@ -453,11 +460,26 @@ module dir_tracker
   assign enqueue_owner  = victim_in_p ? victim_slot : victim_last;
   assign enqueue_meta   = victim_in_p ? (entry_own[message.victim_entry] ? META_ANY : META_SHARED) : victim_meta;
 
+  // push_q has some 80 loads, and through evict_held it reaches the enables of the line gates, which are
+  // clocked about 100 ps before the registers. Every eight entries read evict_held from a copy of their own.
+  // push_q and the copies are kept, or synthesis merges them into one register again.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       push_q <= 1'b0;
     end else begin
       push_q <= enqueue;
+    end
+  end
+
+  for (genvar g = 0; g < PUSH_COPIES; g++) begin : g_push_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        push_copy_q[g] <= 1'b0;
+      end else begin
+        push_copy_q[g] <= enqueue;
+      end
     end
   end
 
