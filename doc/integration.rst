@@ -1,7 +1,146 @@
 Chip integration
 ================
 
-Johnstone-Dir is delivered as the hardened top ``dir_top``, with the bank and tracker partitions inside it. It is placed as a strip of 663.552 x 131.76 um, the outline that the flow uses at present (``flow/dir_top/config.mk``), between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
+Johnstone-Dir is delivered as the hardened top ``dir_top``, with four instances of the bank partition ``dir_bank`` and one of the tracker partition ``dir_tracker`` inside it. It is a strip of 663.552 x 131.76 um that is placed between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
+
+The design is not signed off. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The whole sign-off runs behind them are bank route 4 with its ECO stage, tracker run 5 and top route 1. The final runs of all three levels are pending, and their figures replace these when ``make handoff`` is run on them.
+
+Outline and pins
+----------------
+
+Every pin of a level lies on the edge of its outline. The signal pins of the top are on M7 on the north and south edges and on M6 on the west and east edges, clear of the M8 and M9 grid. The supply pins of the top are its M9 straps. The partitions' signal pins are on M3 on their north and south edges and on M4 on their west and east edges, below their M5 supply straps. The counts and positions below are those of the databases of the hand-off test (bank route 4 with ECO, tracker run 5 and the top's database after route 1). In that top database the M1 and M2 rails and the M8 straps also reach the die edge and are listed as supply pins too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - north edge
+     - south edge
+     - west edge
+     - east edge
+   * - ``dir_top``
+     - 663.552 x 131.76
+     - 152: ``ha_req_*``, ``ha_rsp_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and the scan pins of chains 55 to 63, over the hub
+     - 314: ``cxl_*`` under the tracker, and the scan pins of each partition's chains under that partition
+     - 51: ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - 49: ``ring_out_*``
+   * - ``dir_bank``
+     - 127.926 x 120.96
+     - 294: every functional pin, ``core_clk`` at the middle
+     - 29: ``scan_en``, ``scan_in``, ``scan_out``
+     -
+     -
+   * - ``dir_tracker``
+     - 106.488 x 97.2
+     - 84: responses, configuration, memory test, ``core_clk``, ``core_rst_n``
+     - 203: ``cxl_*`` and the scan pins
+     - 338: ``bank0_*`` and ``bank1_*``
+     - 338: ``bank2_*`` and ``bank3_*``
+
+The partitions are placed in one row, west to east ``u_bank0`` at x = 5.4 um, ``u_bank1`` at 141.984 um, ``u_tracker`` at 278.568 um, ``u_bank2`` at 393.696 um and ``u_bank3`` at 530.28 um, each unrotated. The banks stand 5.4 um and the tracker 5.424 um above the south edge, and the top's own logic is fenced in the hub north of the tracker. Every pin of every level, in order along each edge, with its layer and position, is listed in :doc:`pin_order`, which is generated from the final databases.
+
+Clocks
+------
+
+``core_clk`` (850 MHz) enters at the north centre and ``ring_clk`` (200 MHz) at the west end. Their periods in each mode are given in :doc:`specification`, section Clocks, modes and corners. The two clocks are asynchronous, and no phase or frequency relation between them is assumed. ``ring_clk`` must be the clock of the processor's register ring, the same for all four instances. In scan shift both clocks are driven at 100 MHz from the tester.
+
+The top's tree drives the top's registers and gives each partition's clock pin a branch of its own, which is delayed so that the partition's registers, counting the partition's own tree, arrive with the top's. The insertion delay that the integrator sees is the mean arrival at the top's port registers, counted from the ``core_clk`` pin. The Liberty views of ``dir_top`` are written with propagated clocks and no source latency, so they carry that insertion in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mean register insertion at SS
+     - skew at SS
+     - run
+   * - ``dir_top``, ``core_clk``, own registers
+     - 0.493 ns
+     - 0.047 ns
+     - top route 1, sign-off
+   * - ``dir_bank``, from its own pin
+     - 0.335 ns
+     - 0.119 ns
+     - bank route 4 with ECO, sign-off
+   * - ``dir_tracker``, from its own pin
+     - 0.258 ns
+     - 0.071 ns
+     - tracker run 5, sign-off
+
+In the flow's own balance of top route 1 the registers of every level arrive within 11 ps of each other at SS (0.524 to 0.533 ns) and within 14 ps at FF (0.304 to 0.317 ns), as ``runs/dir_top_route.rst`` records. Both clocks must run while their reset is asserted, because the registers other than the reset synchronizers reset synchronously, and the core reset reaches the partitions two edges after it is asserted.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each passes a two-stage synchronizer in its own domain, and ``test_mode`` bypasses both synchronizers for scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - Every core register is reset. Requests held in the block, credits, counters, the window base and the memory test result are lost. ``ha_req_ready``, ``ha_rsp_valid`` and ``cxl_m2s_req_valid`` are low from the first edge at which the synchronized reset is asserted, and S2M headers and credit pulses are ignored until it ends. The banks then clear all 256 sets, and ``ha_req_ready`` is first sampled high at the 263rd rising edge of ``core_clk`` after the release. Both credit counts restart at 16. A ring request that the node has already taken is carried out after the reset.
+   * - ``ring_rst_n``
+     - The ring node and the ring side of the register crossing are reset. Packets that arrive during the reset and in the first two ``ring_clk`` cycles after it are dropped, and ``ring_out_valid`` is low meanwhile. A register request in progress is abandoned, and its write is either done or not. Core traffic and register contents are not affected.
+
+The exact behaviour is given in :doc:`interface`, section Reset. The bench checks each reset alone in mid-traffic and an access in the first cycle after it (``+test=reset``).
+
+Requirements on the home agent and the CXL controller
+-----------------------------------------------------
+
+These requirements follow from the design review (:doc:`design_review`). The block cannot check them, so chip integration must meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - reason
+     - item
+   * - The home agent's response channel and the CXL controller's M2S and S2M channels are reset together with ``core_rst_n``.
+     - A core reset loses every request in the block and restarts the credit counts, so the peers must drop their state of those requests and their credit counts with it.
+     - R4, C3
+   * - Neither peer sends initial credit pulses after a reset. The block holds 16 ``ha_rsp`` and 16 M2S credits and ignores a pulse that would take a count above 16.
+     - The counts start full.
+     - C3
+   * - The home agent returns each ``ha_rsp_credit`` within the round trip derived in :doc:`specification`, section Flow control and depths, and the CXL controller does the same for ``cxl_m2s_req_credit``.
+     - Otherwise the response and M2S ports cannot run at one transfer a cycle.
+     - R7
+   * - ``core_rst_n`` is held asserted until the CXL controller has received and discarded the device's response to every M2S request sent before the reset.
+     - The tracker reuses its tags from zero after a reset, so a late response would complete a new request with the same tag.
+     - C4
+   * - After a core reset alone, the home agent snoops every cluster other than the requester for each RdShared or RdOwn left without a response, with a downgrade for a RdShared and an invalidation for a RdOwn, before it completes that request in any other way.
+     - The directory may already have recorded, and written to the device, a state that only those snoops make true, for example an owner downgraded and then evicted to the device as Shared.
+     - M1
+   * - The home agent waits for ``ha_req_ready`` after every reset and during a memory test.
+     - ``ha_req_ready`` rises only after the directory clear.
+     - R4
+   * - While a memory test drains the directory, the home agent goes on returning response credits and the device answers every outstanding request.
+     - The sequencer switches the SRAMs to the test only when the banks are idle, the tracker is empty and no response waits.
+     - R5
+
+The bench's home agent drops the requests of item M1 without the snoops, so that requirement is covered by the protocol models and not by the bench.
+
+Register ring
+-------------
+
+The four instances are placed on the processor's register ring in series, each instance's ``ring_out`` driving the next node's ``ring_in``, and no strap is needed. A packet carries a hop count [47:44], a command [43:42], a status [41:40], a register address [39:32] and data [31:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - at a node
+   * - 0 (read), 1 (write)
+     - A hop count of zero addresses this node, which takes the packet off the ring and later answers it in a free slot. A non-zero hop count is lowered by one and the packet is passed on.
+   * - 2 (response)
+     - Passed unchanged, whatever its hop count, so a response returns to the master without being taken as a request by a later node.
+   * - 3 (reserved)
+     - Passed unchanged.
+
+An instance is addressed by its position on the ring, counted from 0 at the first node after the ring master, and other nodes that follow the same rule count in the position too. The response of an instance has hop count zero, the request's register address and status 0 (done), 1 (busy) or 2 (no such register). A read response carries the register value and a write response the value written. An instance answers one request at a time, and a request that arrives while one is in progress is answered at once with status 1. The master must therefore wait for the response of one request before it sends the next to the same instance.
+
+The ring budgets give each side half of the 5 ns cycle, so a budget alone leaves no time for the chip's wire from one instance's ``ring_out`` to the next one's ``ring_in``. That wire is timed at chip level with the delays of the Liberty views. The block's own ring paths are about 300 um of repeated wire each, and in the placed top (top run 5) the worst ``ring_out_data`` path arrives 513 ps after its clock edge, which leaves 1.95 ns of its budget. No routed figure has been taken for this path.
 
 Port budgets
 ------------
@@ -12,244 +151,263 @@ A budget is the external delay that the constraints set on a port, counted from 
    :header-rows: 1
 
    * - ports
-     - edge
      - clock, modes
      - budget in and out
      - driver and load assumed
    * - ``ha_req_*``, ``ha_rsp_*``
-     - north, over the hub
      - ``core_clk``, func and mbist
      - 470 ps
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``cxl_m2s_req_*``, ``cxl_s2m_ndr_*``, ``cxl_s2m_drs_*``
-     - south, under the tracker
      - ``core_clk``, func and mbist
      - 590 ps
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``ring_in_*``
-     - west end
      - ``ring_clk``, func and mbist
      - 2.5 ns
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``ring_out_*``
-     - east end
      - ``ring_clk``, func and mbist
      - 2.5 ns
      - BUFx4_ASAP7_75t_R, 20 fF
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``scan_en`` north over the hub, and each chain's pins at the nearest edge of its region
      - the chain's clock, func and mbist
      - half the period (588 ps, and 2.5 ns for chain 63)
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - as above
      - both clocks, shift
      - 5 ns
      - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``core_clk``, ``core_rst_n``
-     - north centre
-     -
-     - none
-     -
-   * - ``ring_clk``, ``ring_rst_n``
-     - west end
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``
      -
      - none
      -
 
-The home agent and the CXL controller must meet the rest of each cycle on their side, their wiring to the pins included. The resets are asynchronous inputs and have no budget. ``scan_en`` and ``test_mode`` are static in each mode.
-
-The ring budgets give each side half of the 5 ns cycle, so a budget alone leaves no time for the chip's wire from one instance's ``ring_out`` to the next one's ``ring_in``. That wire is therefore timed at chip level with the delays that the Liberty views give. The block's own ring paths are about 300 um of repeated wire each. In the placed top, with ideal clocks, the worst ``ring_out_data`` path arrives 513 ps after its clock edge and leaves 1.95 ns of its budget (top run 5 in ``runs/runs.rst``).
-
-To run without a gap at one response a cycle, the home agent must return each ``ha_rsp_credit`` within the round trip derived in :doc:`specification`, section Flow control and depths. The same holds for the CXL controller and ``cxl_m2s_req_credit``.
+The home agent and the CXL controller must meet the rest of each cycle on their side, their wiring to the pins included. The resets are asynchronous inputs and have no budget, and ``scan_en`` and ``test_mode`` are static in each mode but shift.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partitions are timed alone against budgets at their own pins, set in ``constraints/partition.tcl`` and in the ``ports.tcl`` of each partition's constraints. The budgets are counted from the mean clock arrival at the partition's port registers, with a minimum of zero, and the period is 1,176 ps in func and mbist and 10 ns in shift.
+The partitions are timed alone against budgets at their own pins, set in ``constraints/partition.tcl`` and in the ``ports.tcl`` of each partition's constraints, and counted like the top's from the mean clock arrival at the partition's port registers. Every crossing between partitions runs from a port register through one cycle of the top's wiring into a port register. An output keeps 20% of the period inside (235 ps), about twice the clock-to-output time and port buffer of a register at SS, and an input keeps 35% (412 ps), because a queue or clock-gate enable behind it sees the gate's earlier clock. The top's wiring then has 1,176 - 35 - 235 - 412 = 494 ps for one crossing of the strip. The reset fans out to every register that has one, so it keeps half the period inside, as does ``scan_en``, which is held low in func and mbist. The top gives its own ``scan_in`` and ``scan_out`` ports half the period (588 ps) and keeps a quarter (294 ps) for its wire and buffers to the partition pin, so a partition's scan data pins take 588 + 294 = 882 ps outside and keep 294 ps inside, and the two levels add up to one period. The tracker's CXL pins are wired straight through the top, whose budget is 590 ps at its pins, and the top's port buffer and the wire across the strip margin add 50 ps. The same fractions apply to the 10 ns period of shift mode, except at the CXL pins, whose 640 ps is a fixed figure.
 
-.. list-table::
+.. list-table:: ``dir_bank``
    :header-rows: 1
 
-   * - ports
-     - outside the partition
-     - inside the partition (func)
-   * - inputs between partitions (requests, messages, tokens, fills, credits, status and memory test)
-     - 65% of the period, 764 ps
-     - 412 ps
-   * - outputs between partitions
-     - 80% of the period, 941 ps
-     - 235 ps
-   * - ``core_rst_n``
-     - 50% of the period, 588 ps
+   * - pins
+     - direction
+     - func
+     - mbist
+     - shift
+   * - ``req_valid``, ``req_data``, ``rsp_credit``, ``token_valid``, ``token_entry``, ``fill_valid``, ``fill_data``, ``ecc_inject``, ``mbist_start``
+     - in
+     - 764 ps
+     - 764 ps
+     - 6,500 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``, ``msg_valid``, ``msg_data``, ``ecc_corrected``, ``ecc_uncorrectable``, ``idle``, ``clearing``, ``mbist_done``, ``mbist_pass``
+     - out
+     - 941 ps
+     - 941 ps
+     - 8,000 ps
+   * - ``core_rst_n``, ``scan_en``
+     - in
      - 588 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 50% of the period, 588 ps (5 ns in shift)
      - 588 ps
-   * - the tracker's ``cxl_*`` ports
+     - 5,000 ps
+   * - ``scan_in``
+     - in
+     - 882 ps
+     - 882 ps
+     - 7,500 ps
+   * - ``scan_out``
+     - out
+     - 882 ps
+     - 882 ps
+     - 7,500 ps
+   * - ``core_clk``
+     - in
+     - clock
+     - clock
+     - clock
+
+.. list-table:: ``dir_tracker``
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - func
+     - mbist
+     - shift
+   * - ``bankN_msg_valid``, ``bankN_msg_data`` (N = 0 to 3), ``rsp_credit``, ``window_base``, ``mbist_start``
+     - in
+     - 764 ps
+     - 764 ps
+     - 6,500 ps
+   * - ``bankN_token_valid``, ``bankN_token_entry``, ``bankN_fill_valid``, ``bankN_fill_data``, ``rsp_valid``, ``rsp_data``, ``rsp_bank``, ``s2m_dropped``, ``idle``, ``mbist_done``, ``mbist_pass``
+     - out
+     - 941 ps
+     - 941 ps
+     - 8,000 ps
+   * - ``cxl_s2m_ndr_valid``, ``cxl_s2m_ndr_data``, ``cxl_s2m_drs_valid``, ``cxl_s2m_drs_data``, ``cxl_m2s_req_credit``
+     - in
      - 640 ps
-     - 536 ps
+     - 640 ps
+     - 640 ps
+   * - ``cxl_m2s_req_valid``, ``cxl_m2s_req_data``
+     - out
+     - 640 ps
+     - 640 ps
+     - 640 ps
+   * - ``core_rst_n``, ``scan_en``
+     - in
+     - 588 ps
+     - 588 ps
+     - 5,000 ps
+   * - ``scan_in``
+     - in
+     - 882 ps
+     - 882 ps
+     - 7,500 ps
+   * - ``scan_out``
+     - out
+     - 882 ps
+     - 882 ps
+     - 7,500 ps
+   * - ``core_clk``
+     - in
+     - clock
+     - clock
+     - clock
 
-An output keeps 235 ps inside, about twice the clock-to-output time and port buffer of a register at SS. An input keeps 412 ps, because a queue or clock-gate enable behind it sees the gate's earlier clock. Between two partitions the top's wiring therefore has 1,176 - 35 - 235 - 412 = 494 ps for one crossing of the strip. The partition reset fans out to every register that has a reset instead of ending in a port register, so it keeps half the period inside. The tracker's CXL ports are wired straight through the top, whose budget is 590 ps at its pins. The top's port buffer and the wire across the strip margin add 50 ps, so the tracker has 640 ps outside.
+Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. No flat run has been made with it yet. The bank's route 4 was built for the earlier split, and read with the present constraints (``make handoff``) the same path misses by 142.3 ps inside the bank, through eight hold buffers between ``scan_in[13]`` and the SI pin of ``read_data[404]``. The partitions are being rebuilt with the present constraints.
 
-Clocks
-------
+Memory test
+-----------
 
-``core_clk`` (850 MHz) enters at the north centre and ``ring_clk`` (200 MHz) at the west end. Their periods in each mode are given in :doc:`specification`, section Clocks, modes and corners. The two clocks are asynchronous, and no phase or frequency relation between them is assumed. ``ring_clk`` must be the clock of the processor's register ring, the same for all four instances.
+The memory test is started and read back over the ring, the instance addressed by its hop count, and each request waits for the response of the one before. The sequence below is the one that the simulation of the scan-inserted final netlists runs (``scripts/check_mbist_netlist.py``, also ``make check-mbist``): one write of 1 to ``BIST_CONTROL`` (0x08), reads of ``BIST_STATUS`` (0x09) until bits 2:0 read 4 (done), and one read each of ``BIST_DONE`` (0x0A), ``BIST_PASS`` (0x0B) and ``BIST_CYCLES`` (0x0C). Bit 4 of ``BIST_STATUS`` is then 1 if every SRAM passed, and ``BIST_DONE`` and ``BIST_PASS`` read 0x3FFFF. The run starts right after reset, so no test can be running, and it does not read ``BIST_STATUS`` ahead of the write. A master that may find a test already running reads it first and waits for 0 (idle) or 4 (done). The drain took less than one poll in the run, so status 1 (draining) was not seen.
 
-Both clocks must run while their reset is asserted, because the registers other than the reset synchronizers reset synchronously, and the core reset reaches the partitions two edges after it is asserted. In scan shift both clocks are driven at 100 MHz from the tester.
+.. include:: mbist_run.inc
 
-Resets
-------
-
-``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. The effect of each reset alone is given in :doc:`interface`, section Reset. Chip integration must meet these requirements:
-
-* The home agent's response channel and the CXL controller's M2S and S2M channels are reset together with ``core_rst_n``. A core reset loses every request that the block holds, so the peers must drop their state of those requests with it.
-* ``core_rst_n`` is held asserted until the CXL controller has received and discarded the device's response to every M2S request sent before the reset. The tracker reuses its tags from zero after a reset, so a late response would otherwise complete a new request with the same tag.
-* After a core reset the block holds 16 ``ha_rsp`` credits and 16 M2S credits. The home agent and the CXL controller send no initial credit pulses, and the block ignores a pulse that would take a count above 16.
-* After a core reset alone, the home agent snoops every cluster other than the requester for each RdShared or RdOwn left without a response, with a downgrade for a RdShared and an invalidation for a RdOwn, before it completes that request in any other way. The directory may already have recorded, and written to the device, a state that only those snoops make true. The protocol models found the failing case (:doc:`design_review`, item M1): a hit that downgrades an owner loses its response at the reset after the line has been written to the device as Shared, so the owner keeps a modified copy that nothing covers.
-* ``ha_req_ready`` rises only after the directory clear. It is first sampled high at the 263rd rising edge of ``core_clk`` after the release of ``core_rst_n``, which counts two synchronizer edges, the registered partition reset, 256 clear cycles, the clearing station, the BIST sequencer, the ready register and the sampling edge. The testbench run ``+test=reset`` checks this edge. The home agent must wait for it.
-* ``ring_rst_n`` may be asserted alone. Ring packets that arrive during it are dropped, and a register request in progress is abandoned, so the ring master must send again any request whose response it has not received.
-
-Register ring
--------------
-
-The four instances are placed on the processor's register ring in series, each instance's ``ring_out`` driving the next node's ``ring_in``. No strap is needed. A request is addressed to an instance by its hop count, which equals the instance's position on the ring, counted from 0 at the first node after the ring master. Each instance lowers the hop count of a request that is not its own by one and takes the request whose hop count is zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - position after the ring master
-     - hop count of a request
-   * - 0
-     - 0
-   * - 1
-     - 1
-   * - 2
-     - 2
-   * - 3
-     - 3
-
-If other nodes that follow the same rule sit between the instances, they count in the position too. Responses (command 2) and the reserved command 3 pass every instance unchanged, whatever their hop count, so a response returns to the master without being taken as a request by a later node. The master must wait for the response of one request before it sends the next to the same instance, or that request is answered with status 1 (busy).
+Bit ``4 * b + k`` of ``BIST_DONE`` and ``BIST_PASS`` belongs to SRAM k of bank b, bit 16 to the tracker's payload SRAM and bit 17 to its eviction queue SRAM. The run gives the SRAMs the project's simulation models (``sim/``), which hold no faults, so it shows the sequence and its timing, not the detection of a fault. A run with a stuck bit in ``fakeram_256x128`` (``tests/cases/fakeram_256x128_stuck_bit.sv``) fails the check.
 
 Scan
 ----
 
-``scan_in`` and ``scan_out`` are each ``SCAN_CHAINS`` (92) wide, one bit for each chain. The index order follows the abutment order of the strip from west to east, with the hub's tracker ahead of the top region, and the top's ``ring_clk`` chain after its ``core_clk`` chains. The counts are fixed in ``rtl/dir_pkg.sv``.
+``scan_in`` and ``scan_out`` are each ``SCAN_CHAINS`` (92) wide, one bit for each chain. The index order follows the abutment order of the strip from west to east, with the hub's tracker ahead of the top region, and the top's ``ring_clk`` chain after its ``core_clk`` chains. The counts are fixed in ``rtl/dir_pkg.sv``. A chain holds at most 250 flops. ``test_mode`` is held high for the whole scan test and ``scan_en`` during shift, and ``test_mode`` also holds the core out of reset through the synchronizer bypass. Both are held low in functional use and in memory test.
+
+.. include:: scan_chains.inc
+
+Supply, bumps and IR drop
+-------------------------
+
+The block has one supply, VDD, and its ground, VSS. Its supply pins are the M9 straps, 1.6 um wide, which run across the strip with a VDD and a VSS strap in every 5.6 um. The top is fed at 13 VDD and 13 VSS bumps in one row along the middle of the strip, a bump of each net about every 50 um, each a 16 um pad. A bump feeds the M9 straps of its net under its pad at five points 3.2 um apart, from y = 59.48 to 72.28 um. These are the sources of the top's IR-drop analysis, from ``signoff/dir_top.toml``, section ``[power]``.
 
 .. list-table::
    :header-rows: 1
 
-   * - index
-     - region
-     - chains
-     - clock
-     - pin edge
-   * - 0 to 13
-     - ``u_bank0``
-     - 14 (``BANK_SCAN_CHAINS``)
-     - ``core_clk``
-     - south, under ``u_bank0``
-   * - 14 to 27
-     - ``u_bank1``
-     - 14
-     - ``core_clk``
-     - south, under ``u_bank1``
-   * - 28 to 54
+   * - net
+     - M9 straps fed by each bump (x, um)
+   * - VDD
+     - 16.0 and 21.6; 66.4 and 72.0; 116.8 and 122.4; 167.2 and 172.8; 217.6 and 223.2; 262.4 to 273.6; 312.8 to 324.0; 363.2 to 374.4; 413.6 to 424.8; 464.0 to 475.2; 514.4 to 525.6; 564.8 to 576.0; 615.2 to 626.4
+   * - VSS
+     - 41.2 and 46.8; 91.6 and 97.2; 142.0 and 147.6; 192.4 and 198.0; 237.2 to 248.4; 287.6 to 298.8; 338.0 to 349.2; 388.4 to 399.6; 438.8 to 450.0; 489.2 to 500.4; 539.6 to 550.8; 590.0 to 601.2; 640.4 and 646.0
+
+A range names three straps 5.6 um apart. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add. A partition takes 1.0%, from its M5 straps to its cells, and the top 2.0%, from the bumps to the partitions' pins and the top's own cells. The analysis takes 3 mW for each ``fakeram_256x128`` and 0.5 mW for each ``fakeram_32x46``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD drop
+     - VSS drop
+     - worst at
+     - run
+   * - ``dir_top``
+     - 2.0%
+     - 0.63%
+     - 0.89%
      - ``u_tracker``
-     - 27 (``TRACKER_SCAN_CHAINS``)
-     - ``core_clk``
-     - south, under the tracker
-   * - 55 to 62
-     - top region
-     - 8 (``TOP_CORE_SCAN_CHAINS``)
-     - ``core_clk``
-     - north, over the hub
-   * - 63
-     - top region
-     - 1 (``TOP_RING_SCAN_CHAINS``)
-     - ``ring_clk``
-     - north, over the hub
-   * - 64 to 77
-     - ``u_bank2``
-     - 14
-     - ``core_clk``
-     - south, under ``u_bank2``
-   * - 78 to 91
-     - ``u_bank3``
-     - 14
-     - ``core_clk``
-     - south, under ``u_bank3``
+     - top route 1, sign-off
+   * - ``dir_bank``
+     - 1.0%
+     - 0.32%
+     - 0.30%
+     - a clock buffer at (42.8, 85.1) um
+     - bank route 4 with ECO, sign-off
+   * - ``dir_tracker``
+     - 1.0%
+     - 0.66%
+     - 0.66%
+     - the payload SRAM
+     - tracker run 5, sign-off
 
-A chain holds at most 250 flops. ``test_mode`` is held high for the whole scan test, and ``scan_en`` during shift. ``test_mode`` also holds the core out of reset through the synchronizer bypass, and it is held low in functional use and in memory test. The ASAP7 scan flop has only an inverted output, so the data inverts at every flop along a chain. The length of each chain comes with the final netlist, and the patterns must account for both.
-
-Memory test sequence
---------------------
-
-The memory test is started and read back over the ring. The instance is addressed by its hop count, and each step waits for the response of the one before.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - ring request
-     - expected response data
-   * - 1
-     - read ``BIST_STATUS`` (0x09)
-     - bits 2:0 are 0 (idle) or 4 (done), so no test is running
-   * - 2
-     - write ``BIST_CONTROL`` (0x08) with 1
-     - the value written
-   * - 3
-     - read ``BIST_STATUS`` (0x09), repeated
-     - bits 2:0 go through 1 (draining), 2 (running) and 3 (clearing) to 4 (done), and bit 4 is then 1 if every SRAM passed
-   * - 4
-     - read ``BIST_DONE`` (0x0A)
-     - 0x3FFFF, every SRAM finished
-   * - 5
-     - read ``BIST_PASS`` (0x0B)
-     - 0x3FFFF, every SRAM passed
-   * - 6
-     - read ``BIST_CYCLES`` (0x0C)
-     - the core cycles of the run after draining
-
-Bit ``4 * b + k`` of ``BIST_DONE`` and ``BIST_PASS`` belongs to SRAM k of bank b, bit 16 to the tracker's payload SRAM and bit 17 to its eviction queue SRAM. While the directory drains in step 3, the home agent must go on returning response credits and the device must answer outstanding requests.
-
-The whole sequence, from the ring write of step 2 to the rise of ``ha_req_ready``, takes about 2,900 core cycles (3.4 us at 850 MHz) against the specification's limit of 30,000. The measured figures are given in :doc:`specification`, section Pipeline and latency.
-
-Supply and bumps
-----------------
-
-The block has one supply, VDD, and its ground, VSS. The block's supply pins are its M9 straps, which run across the strip at a pitch of 21.6 um for each VDD and VSS pair. The top is to be fed at bumps on these straps, one VDD and VSS pair every 50 um along the strip, which gives about thirteen pairs on the 663.552 um strip (estimate). The bump positions are not yet part of the flow's power grid scripts, and they will be handed off with the layout. The static IR-drop limit of 3% for each rail assumes this feed and is shared between the levels as :doc:`specification` derives.
+The worst cell of the block therefore sees at most 0.89% + 0.66% = 1.55% on a rail, against the 3% limit. The two levels are analysed apart, so that sum is an upper bound rather than a measured figure.
 
 Hand-off views
 --------------
 
-The Makefile builds the views of each level under ``build/``. The views of the top are those that chip integration uses. Those of the partitions are used to build the top.
+``make handoff`` writes the views of every level into ``build/handoff/`` from the databases that the level's sign-off configuration names (``[files]`` odb and gds of ``signoff/NAME.toml``, with its ``[vars]``). It first compares each database with the inputs of the last whole sign-off run of its level (``build/signoff/NAME/report.json``) and stops if the run did not judge exactly that file. ``HANDOFF_ALLOW_UNJUDGED=1`` writes the views anyway and marks the databases in ``build/handoff/MANIFEST``, which lists every source file with its SHA-256 and its run's verdict. The views of the top are those that chip integration uses. Those of the partitions are the views that the top was built on.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
+     - files in ``build/handoff/NAME/``
      - made from
    * - GDS
-     - ``dir_top``, ``dir_bank``, ``dir_tracker``
-     - the final routed database of each level
+     - ``NAME.gds``
+     - the level's final GDS. The top's holds the partitions' own GDS, merged by the flow.
    * - LEF abstract
-     - ``dir_top``, ``dir_bank``, ``dir_tracker``
-     - the final database of each level
+     - ``NAME.lef``
+     - the final database (``write_abstract_lef -bloat_occupied_layers``), with pins, supply pins and blockages of every occupied layer
    * - Liberty
-     - ``dir_top``, ``dir_bank``, ``dir_tracker``
-     - one view a corner (SS 0.63 V 100 C, FF 0.77 V 0 C), each written in a session of its own from constraints without ``set_driving_cell``
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - the final database and its extracted SPEF, each corner in an OpenROAD session of its own with that corner's libraries. The constraints are the functional SDC as the flow reads it, with ``scan_en`` free and without ``set_driving_cell``, propagated clocks and no source latency. The top is timed through the partitions' own views of the same corner.
    * - netlist
-     - ``dir_top``, ``dir_bank``, ``dir_tracker``
-     - the final Verilog netlist, with scan stitched and the partitions as instances at the top
+     - ``NAME.v``, ``NAME.pg.v``
+     - the final database, scan-inserted, the partitions as instances at the top. ``NAME.v`` leaves out the cells without signal pins (fill, taps, decaps), and ``NAME.pg.v`` keeps them with their supply pins.
    * - SPEF
-     - ``dir_top``, ``dir_bank``, ``dir_tracker``
-     - parasitics extracted from the final layout, maximum RC for SS and minimum RC for FF
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the flow's extraction of the final database, which for the bank and the tracker equals the sign-off run's own extraction but for its header. The kit has one set of extraction rules, so the three files hold the same parasitics.
    * - SDC
-     - each level
-     - ``constraints/NAME/`` with ``func.sdc``, ``mbist.sdc`` and ``shift.sdc``
+     - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
+     - ``constraints/NAME/MODE.sdc`` read in OpenROAD on the final database and its SPEF, as sign-off reads it, and written back (``write_sdc``). Budgets are resolved against the mean clock arrival (``-reference_pin``), and times are in ps and loads in fF.
 
-The partitions' port budgets are in their own constraints, and the pin order of each level is in its LEF. The memory test sequence is the one given above. Until a sign-off run passes at every level, the views come from the best routed database, and the README states that the design is not signed off.
+Every view of a level comes from that level's database. The final runs are pending, and ``make handoff`` was last run on these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - database (``[files]`` of ``signoff/NAME.toml``)
+     - run
+     - last whole sign-off run
+   * - ``dir_bank``
+     - ``build/dir_bank/results/asap7/dir_bank/eco/6_final.odb`` and ``.gds`` (``variant`` eco)
+     - bank route 4 with ECO
+     - SIGNOFF OPEN on this database, the port skew of two data registers pending
+   * - ``dir_tracker``
+     - ``build/dir_tracker/results/asap7/dir_tracker/base/6_final.odb`` and ``.gds``
+     - tracker run 5
+     - SIGNOFF FAIL on this database, with its misses in ``signoff/pending``
+   * - ``dir_top``
+     - ``build/dir_top/results/asap7/dir_top/base/6_final.odb`` and ``.gds``
+     - a build after top route 1, on the partitions' databases above
+     - none on this database. Route 1 ended SIGNOFF FAIL, and the views were written with ``HANDOFF_ALLOW_UNJUDGED=1``.
+
+The partitions' Liberty views and LEF that ``make handoff`` writes from the same databases are identical to those that the top was built on (``make abstracts``), apart from the library name, which carries the corner. The pin order, the scan chains and the memory test as run are generated into ``doc/`` by the same target (``make handoff-tables``).
+
+Each view is read back once by ``make handoff``, with logs in ``build/checks/handoff/``:
+
+* The top's LEF and each corner's Liberty view are read in a fresh OpenROAD session (``scripts/check_handoff_top.tcl``), which compares their pins, places ``dir_top`` as a fixed macro in a wrapper design with one register on each side, legalizes the registers and times the path from the wrapper into ``ha_req_valid`` and from ``ha_rsp_valid`` out.
+* The merged GDS is read in KLayout (``scripts/check_handoff_gds.py``), which checks that its top cell is ``dir_top``, that its outline is the database's die, that the four banks and the tracker are placed where the database places them, and that every cell of each partition holds the same shapes and placements as the partition's own GDS.
+* Each level's netlist, its SS parasitics and each mode's SDC are read in sta alone (``scripts/check_handoff_timing.tcl``), the top with the partitions' SS views. A warning while the SDC is read, a driver without parasitics other than the clock tree's load cells, whose outputs drive no wire, or an unconstrained endpoint in func fails it. In mbist and shift a clock gate's test enable is held at 1, and sta passes no clock through such a gate, so the registers behind it are left untimed there and only counted.
+
+The partitions' LEF views are not read back here, because the top's flow reads them, and their Liberty views are read only in the top's sessions. The netlists with supply pins and the TT and FF copies of the SPEF are not read back. Each check was seen to fail on a bad input: a truncated LEF, Liberty, GDS, SPEF, netlist and database, a SPEF that holds only part of the nets, a LEF without one of the Liberty cell's pins, an SDC that names a port the netlist lacks, a GDS outline that differs from the die, a bank GDS from another run, a database that no sign-off run had judged, and for the memory test table an SRAM model with a stuck bit.
+
+The merged GDS repeats the shapes of the cells that the top and both partitions share (standard cells and vias) on top of themselves, because the flow merges each partition's copy of such a cell into the top's cell of the same name. In the top database after route 1 that made 37,847 repeated shapes under ``dir_bank`` and 38,850 under ``dir_tracker``. The geometry is unchanged. The kit's ``fakeram`` macros have no layout, so their cells are empty in every GDS.
+
+.. toctree::
+   :maxdepth: 1
+
+   pin_order
