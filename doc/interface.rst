@@ -378,7 +378,7 @@ Reset
    * - both
      - as each alone
 
-The home agent's response channel and the CXL controller's M2S and S2M channels must be reset together with ``core_rst_n``. A request that has no response when ``core_rst_n`` is asserted never gets one. The home agent must snoop every other cluster that may hold its line before it completes such a request in any other way, because the directory may already have recorded, and written to the device, a state that only that response's snoops make true (for example a downgrade of a modified copy followed by an eviction with MetaValue Shared). ``core_rst_n`` must stay asserted until the controller has received and discarded the device's response to every M2S request sent before the reset, because the tracker reuses its tags from zero. ``doc/integration.rst`` gives these requirements.
+The home agent's response channel and the CXL controller's M2S and S2M channels must be reset together with ``core_rst_n``. A request that has no response when ``core_rst_n`` is asserted never gets one. The home agent must snoop every other cluster that may hold its line before it completes such a request in any other way, because the directory may already have recorded, and written to the device, a state that only that response's snoops make true (for example a downgrade of a modified copy followed by an eviction with MetaValue Shared). ``core_rst_n`` must stay asserted until the controller has received and discarded the device's response to every M2S request sent before the reset, because the tracker reuses its tags from zero. :doc:`integration` gives these requirements.
 
 Register ring
 -------------
