@@ -9,6 +9,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# PARTITION_VARIANT_dir_bank and _dir_tracker, the flow variants that the partitions' own sign-off runs judge
+include flow/dir_top/partitions.mk
+
 .PHONY: all place final ci ci-flow ci-early check-floorplan abstracts clean-ci
 
 all: place
@@ -21,9 +24,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # through placement, partitions first, the top on the partitions' placed views
+PLACED_VIEWS = VIEW_STAGE=3_place PARTITION_VARIANT_dir_bank=base PARTITION_VARIANT_dir_tracker=base
 place: dir_bank-place dir_tracker-place
-	$(MAKE) abstracts VIEW_STAGE=3_place VIEW_VARIANT=base
-	$(MAKE) dir_top-place
+	$(MAKE) abstracts $(PLACED_VIEWS)
+	$(MAKE) dir_top-place $(PLACED_VIEWS)
 
 # every level to GDS, the top on the partitions' routed views
 final: dir_bank-finish dir_tracker-finish
@@ -41,10 +45,10 @@ include flow/eco.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) dir_bank-finish dir_tracker-finish
-	$(MAKE) eco-dir_bank
+	$(foreach block,$(PARTITIONS),$(if $(filter eco,$(PARTITION_VARIANT_$(block))),$(MAKE) eco-$(block) &&)) true
 	$(MAKE) abstracts
-	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=eco
-	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final
+	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_bank)
+	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_tracker)
 	$(MAKE) dir_top-finish
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
@@ -55,21 +59,16 @@ signoff:
 # partition views for the top
 # Each corner is written in a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
-# The views come from the variant that holds the routed database that sign-off reads: the ECO stage's
-# for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231. The top's
-# ECO stage stops in its setup repair with GRT-0703 (a pin position with no global-route segment), so
-# the top too is signed off from its own final stage.
+# The views come from the variant that holds the routed database that the partition's own sign-off
+# reads, as signoff/partitions.toml names it.
 VIEW_STAGE ?= 6_final
-VIEW_VARIANT ?= eco
-VIEW_VARIANT_dir_bank = $(VIEW_VARIANT)
-VIEW_VARIANT_dir_tracker = $(if $(filter eco,$(VIEW_VARIANT)),base,$(VIEW_VARIANT))
 define view_rules
 abstract-$(1):
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(PARTITION_VARIANT_$(1)) CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(PARTITION_VARIANT_$(1)) CORNERS=typ VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ run
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(VIEW_VARIANT_$(1)) CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(PARTITION_VARIANT_$(1)) CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
@@ -121,7 +120,7 @@ $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level))))
 # insertion delay and skew of a stage, and at the top across levels from the partitions' routed reports
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_VARIANT ?= base
-CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/$(VIEW_VARIANT_$(block))/clock_6_final.rpt)
+CLOCK_BLOCK_REPORTS_dir_top = $(foreach block,$(PARTITIONS),$(CURDIR)/build/$(block)/reports/asap7/$(block)/$(PARTITION_VARIANT_$(block))/clock_6_final.rpt)
 define clock_rules
 clock-$(1):
 	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(CLOCK_VARIANT) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SDC=$(call stage_sdc,$(CLOCK_STAGE)) \
@@ -139,8 +138,8 @@ check-floorplan:
 # layout pictures for the run records, from the placed database or another stage
 PICTURE_LEFS_dir_bank = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 PICTURE_LEFS_dir_tracker = $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
-PICTURE_LEFS_dir_top = $(CURDIR)/build/dir_bank/results/asap7/dir_bank/base/dir_bank.lef \
-  $(CURDIR)/build/dir_tracker/results/asap7/dir_tracker/base/dir_tracker.lef
+PICTURE_LEFS_dir_top = $(foreach block,$(PARTITIONS),\
+  $(CURDIR)/build/$(block)/results/asap7/$(block)/$(PARTITION_VARIANT_$(block))/$(block).lef)
 PICTURE_LAYERS_dir_bank = DIEAREA M5
 PICTURE_LAYERS_dir_tracker = DIEAREA M5
 PICTURE_LAYERS_dir_top = DIEAREA
@@ -154,6 +153,14 @@ picture-$(1):
 	  -rd layers="$$(PICTURE_LAYERS_$(1))" -rd extra="$$(PICTURE_LEFS_$(1))" -r flow/scripts/layout_picture.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# the top from its merged GDS, in which the partitions' cells and the outlines of their SRAMs can be seen
+TOP_GDS ?= build/dir_top/results/asap7/dir_top/base/6_final.gds
+.PHONY: picture-gds-dir_top
+picture-gds-dir_top:
+	klayout -zz -rd gds=$(TOP_GDS) -rd out=runs/dir_top_final.png -rd width=1200 \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef" \
+	  -rd blocks="$(PARTITIONS)" -r flow/scripts/gds_picture.py
 
 # tests: the bench at every level, mutants, the reference model, the ring chain bench,
 # dir_bank through placement with its gates, and --early on every level

@@ -1,10 +1,6 @@
-include = "signoff/dir_top.limits.toml"
+# the partitions' flow variants (bank_variant, tracker_variant) come from signoff/partitions.toml
+include = ["signoff/dir_top.limits.toml", "signoff/partitions.toml"]
 design = "designs/dir_top.json"
-
-# the partitions' flow variants whose views the top is built on, as PARTITION_VARIANT_* in flow/dir_top/config.mk
-[vars]
-bank_variant = "eco"
-tracker_variant = "base"
 
 [files]
 synth = "build/dir_top/results/asap7/dir_top/base/1_2_yosys.v"

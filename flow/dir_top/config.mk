@@ -17,11 +17,9 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackboxes.tcl
 # hardened partitions
 # Routed views, one Liberty file a corner from sessions of their own. They are kept out of ADDITIONAL_LIBS,
 # because synthesis would then check the black boxes' parameters against the Liberty cells.
-# PARTITION_VARIANT_<block> names the flow variant (the results folder) that holds a partition's views: the
-# ECO stage's for the bank, the flow's own final stage for the tracker, whose ECO route stops on DRT-1231.
-# Route 1 of the top was built on base views of both.
-PARTITION_VARIANT_dir_bank = eco
-PARTITION_VARIANT_dir_tracker = base
+# PARTITION_VARIANT_<block> names the flow variant (the results folder) that holds a partition's views, as
+# signoff/partitions.toml gives it for the partition's own sign-off and for the top's.
+include $(FLOW_DIR)/dir_top/partitions.mk
 PARTITION_RESULTS = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT_$(1))
 export ADDITIONAL_LEFS = $(foreach block,dir_bank dir_tracker,$(call PARTITION_RESULTS,$(block))/$(block).lef)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
@@ -41,8 +39,10 @@ export PARTITION_CLOCK_REPORTS = $(foreach block,dir_bank dir_tracker,\
 # + 2 x 5.4 = 663.552 um by 120.96 + 2 x 5.4 = 131.76 um. The hub is as wide as the tracker, which stands
 # on the south margin, and the top logic is fenced against the north margin in rows for 53% of its area.
 export DIE_AREA = 0 0 663.552 131.76
-# the rows stop one row short of the north and south die edges, or the outer rails lose their vias (PDN-0195)
-export CORE_AREA = 0 0.27 663.552 131.49
+# The rows stop one row short of the north and south die edges, or the outer rails lose their vias (PDN-0195),
+# and ten sites short of the west and east edges, so that no rail or M8 strap reaches the die edge and the M9
+# straps are the only supply pins.
+export CORE_AREA = 0.54 0.27 663.012 131.49
 # partitions, hub fence and pin edges by query at the floorplan
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 # pins on M7 and M6, clear of the M5 straps that reach the die edge at the top

@@ -70,10 +70,11 @@ utl::report [format "hub: %d cells, %.1f um2 after the scan swap, fenced into %.
   [expr { ($hub_top - $hub_bottom) / double($dbu) }]]
 
 # clock pin at the middle of the north edge
+# It is one track wide, since the deck refuses M7 at even multiples of its 32 nm width (M7.W.3).
 set die_top [expr { [$die yMax] / double($dbu) }]
 set die_middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
 place_pin -pin_name core_clk -layer M7 -location [list $die_middle $die_top] \
-  -pin_size {0.064 0.32} -force_to_die_boundary
+  -pin_size {0.032 0.32} -force_to_die_boundary
 
 # scan pins by the region of their chain
 # A slice of scan_in or scan_out that a partition serves goes to the south edge under that partition,

@@ -7,3 +7,52 @@ source $::env(FLOW_SCRIPTS)/scan_out_buffers.tcl
 # Detailed routing uses every M6 track that the supply stacks leave free.
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0
+
+# tied partition outputs
+# The SDC holds the partitions' tied outputs at 0, so repair leaves their nets alone, and the 268 um
+# net from u_bank0/rsp_data[2] to its flop in the hub had 566 ps of slew at global route. Each such net over
+# 50 um gets a buffer halfway between the partition pin and its loads.
+set micron [$block getDbUnitsPerMicron]
+set tied_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { ![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+    if { $pin eq {} || [sta::pin_case_logic_value $pin] ni {0 1} } {
+      continue
+    }
+    lassign [$term getAvgXY] found driver_x driver_y
+    set loads 0
+    set load_x 0
+    set load_y 0
+    foreach load [$net getITerms] {
+      if { $load ne $term } {
+        lassign [$load getAvgXY] found x y
+        set load_x [expr { $load_x + $x }]
+        set load_y [expr { $load_y + $y }]
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set load_x [expr { $load_x / $loads }]
+    set load_y [expr { $load_y / $loads }]
+    if { abs($load_x - $driver_x) + abs($load_y - $driver_y) < 50 * $micron } {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name tied -net_name tied -location [list [expr { ($driver_x + $load_x) / 2.0 / $micron }] \
+      [expr { ($driver_y + $load_y) / 2.0 / $micron }]]
+    incr tied_buffers
+  }
+}
+utl::report "tied: $tied_buffers tied partition outputs buffered halfway"
+detailed_placement
+global_connect
