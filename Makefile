@@ -165,9 +165,9 @@ picture-gds-dir_top:
 # tests: the bench at every level, mutants, the reference model, the ring chain bench,
 # dir_bank through placement with its gates, and --early on every level
 SIGNOFF_J ?= 4
-TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain check-reset-x ci
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain check-reset-x prove-payload-bit ci
 
-.PHONY: test bench coverage mutants model model-test ring-chain
+.PHONY: test bench coverage mutants model model-test ring-chain prove-payload-bit
 
 # the two Murphi models, outside CI, each within five minutes
 model:
@@ -188,6 +188,10 @@ mutants:
 
 model-test:
 	python3 -m pytest -q tests/model
+
+# tracker mutant 6: the cone of the payload SRAM's upper read bits and the memory test compare, with a bad input each
+prove-payload-bit:
+	scripts/proofs/payload_bit.sh
 
 ring-chain:
 	mkdir -p build/ring_chain

@@ -144,7 +144,7 @@ The Murphi models and the reference model found the three further cases below, w
      - Cluster 1 owns A in E. Cluster 0's RdShared of A hits with the response credits withheld, so the entry becomes S with both clusters while the response that downgrades cluster 1 waits in the block. Cluster 0 then misses on B in the set, and A is written to the device with MemInv Shared. A core reset drops cluster 0's response, and cluster 1 still holds A modified while the device holds Shared. A later RdShared of A misses and snoops nobody.
      - serious
      - An integration requirement: after a core reset alone, the home agent snoops every other cluster for each request left without a response (a downgrade for RdShared, an invalidation for RdOwn) before it completes that request in any other way. :doc:`integration` states it.
-     - ``make model`` (messages model, the trace ``model/murphi/traces/reset_drops_downgrade.txt``), ``make model-test``. The bench is not yet covered, because its home agent drops such requests without the snoops.
+     - ``+test=reset`` (the failing case, with the home agent's snoops after the core reset, which fails with ``+home_drops``), ``make model`` (messages model, the trace ``model/murphi/traces/reset_drops_downgrade.txt``), ``make model-test``
    * - M2
      - A bank's tracker queue as deep as its credits (4) takes the messages of four credits, but the FILL_DONE and replay answers of four outstanding fills and replays travel on the same queue. The queue overflows, in the messages model after 8 rules.
      - serious

@@ -119,7 +119,7 @@ These requirements follow from the design review (:doc:`design_review`). The blo
      - The sequencer switches the SRAMs to the test only when the banks are idle, the tracker is empty and no response waits.
      - R5
 
-The bench's home agent drops the requests of item M1 without the snoops, so that requirement is covered by the protocol models and not by the bench.
+The bench's home agent makes these snoops, and ``+test=reset`` runs the failing case of item M1 (:doc:`verification`, section Item M1).
 
 Register ring
 -------------

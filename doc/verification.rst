@@ -8,6 +8,8 @@ The bench also checks the following.
 - A response with status 1 must carry exactly the snoop vector that the miss table gives for the old meta-state in the line's last DRS header (a MetaField other than Meta0-State, or MetaValue 01, counting as Any).
 - At the end of a run, when every request is answered and the device is idle, ``STATUS`` must read ``0xd`` (ready, no clear, tracker empty, every bank idle), and ``S2M_DROPPED`` must read zero unless the run counted its own drops and cleared them.
 - The ``+test=mbist`` run reads ``BIST_DONE`` right after the ring write that starts the first memory test. Because March C- makes ten operations at each address, no SRAM may be done before 320 cycles, and the read must return before that bound or the run fails.
+- The home agent follows the reset requirement of :doc:`integration`. At a core reset it snoops every other cluster for each RdShared or RdOwn left without a response, with a downgrade or an invalidation, before it drops the request. The plusarg ``+home_drops`` gives the earlier model, which drops such requests without the snoops.
+- A MemInv that reaches the device while a read of its line waits for its response is checked against the coverage property only once those responses, or the snoops at a reset, are in. The directory has already counted their snoop vectors when it chose the meta-state.
 
 Runs
 ----
@@ -26,13 +28,13 @@ Runs
    * - ``+test=collide``
      - R1, R2, R8, R9 and cases C1 and C2 on one set and one line, replay order
    * - ``+test=tracker_full``
-     - R3 and R6 with the tracker full and M2S credits withheld
+     - R3 and R6 with the tracker full and M2S credits withheld, a request parked on entry 30 behind 30 held misses, a miss on line 0 with entries 0 to 11 held
    * - ``+test=backpressure``
      - credit starvation and back-pressure on every interface
    * - ``+test=ecc``
      - single and double errors by injection, counters at rest without injection
    * - ``+test=reset``
-     - each reset alone in mid-traffic with an access in the first ready cycle, cases C3 and C4, the reset-to-ready count
+     - each reset alone in mid-traffic with an access in the first ready cycle, cases C3 and C4, the reset-to-ready count, item M1, line 0 filled on an entry from 16 to 23
    * - ``+test=errors``
      - window and opcode errors, unexpected S2M headers, the ring rules of case C5
    * - ``+test=s2m_burst``
@@ -45,7 +47,7 @@ Runs
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run --only coverage`` and ``--only mutants`` at the default draw.
+The figures of ``dir_top`` below come from ``signoff run signoff/dir_top.toml --only coverage`` and ``--only mutants`` at the default draw, on the RTL of commit 3aecdf6 and the bench with the cases of sections Parked request on entry 30 and Item M1. The figures of ``dir_bank`` are older. Its coverage was measured before the ``+test=evictions`` run was added, and its mutants after.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +58,8 @@ The figures below come from ``signoff run --only coverage`` and ``--only mutants
      - mutants, all modules
      - mutants, control logic
    * - dir_top
-     - 99.70%
-     - 98.77%
+     - 99.71%
+     - 98.78%
      - 26 of 30
      - 16 of 20
    * - dir_bank
@@ -66,7 +68,7 @@ The figures below come from ``signoff run --only coverage`` and ``--only mutants
      - 26 of 30
      - 17 of 20
 
-Four coverage points are excluded in ``signoff/dir_top.toml``, each with the reason that no input reaches it. The bank's coverage figures were measured before the ``+test=evictions`` run was added, and its mutant figures after.
+Four coverage points are excluded in ``signoff/dir_top.toml``, each with the reason that no input reaches it.
 
 These mutants of the top's draw survive, and are listed here because no test has caught them:
 
@@ -83,10 +85,10 @@ These mutants of the top's draw survive, and are listed here because no test has
      - it matters only when a bank's tracker queue is full, which the bench did not reach (a sustained all-miss stress peaked at 2 of 8)
    * - 22, one functional address bit of one SRAM inverted
      - reads and writes agree and the memory test uses the other mux input, so no output changes
-   * - 93, a replay splice compare inverted for entry 5
+   * - 93, a replay splice compare of one entry inverted
      - the splice is covered, but the stale link happened to equal the correct one
-   * - 97, 100 and 105, the second eviction on one tracker entry's list
-     - a second eviction on one entry looks unreachable, because the same bank's FILL_DONE retires the entry first; this is an argument and not a proof, so the lines are not excluded
+   * - 97, ``owner_tail`` compare stuck at 0 in ``slot_next``, 100, a term of the ``owner_valid`` chain stuck at 0, and 105, ``push_owner_q[20]`` stuck at 0 in ``owner_valid``
+     - each changes only the second eviction on one tracker entry's list, which looks unreachable for the reason given for the tracker's mutants 14 and 29 below (an argument, not a proof, so the lines are not excluded)
 
 The ``+test=evictions`` run
 ---------------------------
@@ -95,12 +97,24 @@ The tracker's eviction queues and the entries that hand themselves to them are r
 
 Requests are issued one bank at a time in rounds of four, and every round waits for its four MemRds. A bank keeps up to four tracker credits while it has nothing to do, and ``ha_req_ready`` stays low for every bank while one bank's input queue could fill. Without the rounds, requests for a bank with no credit would stop the whole run, because the held misses keep every other entry busy. For the same reason the run holds at most 24 misses. The first pass holds 24 misses, which take tracker entries 0 to 3, 6 to 14 and 16 to 26, and the second, after a core reset, holds 16, which take entries 0, 3, 5, 6, 8 to 11 and 13 to 20.
 
-A miss on the line that the miss just before it evicted is made in the middle of the first pass, with twelve entries held.
+A miss on the line that the miss just before it evicted is made in the middle of the first pass, with twelve entries held. A probe of the tracker's allocation stage, in a simulation outside the bench, showed the two MISS messages checked six cycles apart, because the bank carries out the second only after the first has written the set.
+
+Parked request on entry 30
+--------------------------
+
+A token names the lowest free entry, and each token held by a bank keeps two entries, so entry 30 is named only when entries 0 to 29 each hold a miss and no bank holds a token. The case in ``+test=tracker_full`` reaches this with probes. A RdShared that hits changes nothing and keeps the bank's token, so a bank that answers its probe holds a token for one more miss. Misses, held in the device, go only to such banks, and after the 30th the next token names entry 30. A RdShared for a held line is then sent to every bank. The bank that holds the token parks its request on entry 30, and the others wait for a token. When the lines are released, the parked request is replayed and hits, and every line must show one MemRd and no MemInv.
+
+The tracker compares each miss with the victim of the message one stage ahead of it, for a miss on the line that the message just before it evicted. After a cycle with no message, that stage holds zeros, which name line 0 (bank 0, set 0, tag 0) as the victim. The same case therefore makes a miss on line 0 once entries 0 to 11 hold misses, and its MemRd must leave within 40 cycles. ``+test=reset`` fills line 0 on an entry from 16 to 23, which read the third copy of ``push_q``, and its FILL_DONE must free the entry with no MemInv. The entry is known only from the M2S tag, so the fill is repeated behind more held misses of bank 0 until one lands there (entries 0, 4 and 16 in the run).
+
+Item M1
+-------
+
+``+test=reset`` ends with the failing case of item M1 of :doc:`design_review`. Cluster 1 owns a line in E in way 0 of a set in which hits leave way 6 the only way with its not-recently-used bit set. With every response credit used, cluster 0's RdShared hits, and its response, which downgrades cluster 1, waits in the block. Two misses of cluster 0 then evict way 6 and the line, which is written with MemInv Shared. After a core reset, a RdShared of the line by cluster 2 misses and snoops nobody, so cluster 1 must no longer hold the line modified. With the home agent's snoops the run passes. With ``+home_drops`` it fails at the reset, where the device holds the line as Shared while cluster 1 may hold it modified, and again at the later read.
 
 Mutants of the tracker
 ----------------------
 
-The tracker's draw (``signoff run signoff/dir_tracker.toml --only mutants``) before and after the new checks and the ``+test=evictions`` run:
+The tracker's draw (``signoff run signoff/dir_tracker.toml --only mutants``) with each version of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +122,17 @@ The tracker's draw (``signoff run signoff/dir_tracker.toml --only mutants``) bef
    * - bench
      - mutants, all modules
      - mutants, control logic
-   * - before
+   * - before the exact snoop and eviction list checks
      - 17 of 30
      - 11 of 20
-   * - after
+   * - with the checks and the ``+test=evictions`` run
      - 24 of 30
      - 15 of 20
+   * - with the entry 30, line 0 and item M1 cases, RTL of commit 3aecdf6
+     - 25 of 30
+     - 16 of 20
 
-The bar for all modules (26 of 30) is not met. These mutants survive:
+Commit 3aecdf6 added copies of ``push_q``, which renumbered part of the draw, so mutants are named below by what they change as well as by number. The mutant that inverts bit 10 of the registered new-invalidate vector (28 before, 27 now) is caught by the miss on line 0, and the new mutant 93 (the third copy of ``push_q`` inverted where ``evict_held`` reads it) by the fill of line 0 on entry 16. The bar for all modules (26 of 30) is not met. These mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -125,24 +142,20 @@ The bar for all modules (26 of 30) is not met. These mutants survive:
    * - 1, entry 14 left out of the pass arbiter's round-robin mask
      - it only changes the order in which entries that wait together to hand over their eviction queues are served, that is the order of MemInvs for different lines, which the specification leaves free
    * - 6, a constant zero bit (26) of the payload SRAM's functional write data set to one
-     - payload bits 45 to 22 are never read for a response, fill or replay, and the memory test writes every word before it reads one, so no output changes (an argument, not a proof)
-   * - 13, entry 30 taken for a passing entry while it waits for the answer to its replay
-     - a request parks on entry 30 only if a credit names entry 30, which is issued only when entries 0 to 29 each hold a miss and no bank keeps an idle credit; the bench has not reached this
-   * - 14, 92, 102 and 109, the link, head and NDR handling of a second eviction on one entry's queue
-     - an eviction joins the queue of the last pending entry of its line, and a line is S or E in its bank again only after a fill, whose FILL_DONE retires that entry before any later message of the bank, so a second eviction on one queue looks unreachable (an argument, not a proof)
+     - shown equivalent by ``scripts/proofs/payload_bit.sh``, in two steps, each of which also rejects a bad input (a host tag bit, and bit 26 inverted on the test write path). Yosys finds that payload read bits 45 to 22 reach no tracker output but ``mbist_pass[0]``, so the memory test's sequence does not depend on them either. A PDR proof (sby with ``abc pdr``, 15 s) then shows that bit 26 of an SRAM with the mutant and of one without agree at every compare of one memory test controller, under all inputs from a start of zeros. The sign-off tool's own proof of the whole tracker stays undecided, so the draw still counts the mutant as a survivor
+   * - 14 and 29, a term of the ``owner_valid`` chain inverted and stuck at 1, 92, the head of an eviction list loaded by a later eviction too, and 103, the link of a later eviction inverted in ``slot_next``
+     - each changes only the second eviction on one entry's queue. An eviction joins the queue of the last pending entry of its line, and a line is S or E in its bank again only after a fill, whose FILL_DONE retires that entry before any later message of the bank, so a second eviction on one queue looks unreachable (an argument, not a proof)
    * - 23, drs_take of entry 20 removed from the priority between a DRS update and an eviction queue read of the entry's meta-state
      - an entry waits for its DRS and for its eviction queue read in two different states, so both updates never fall in one cycle and no output changes (an argument, not a proof)
-   * - 28, bit 10 of the registered new-invalidate vector inverted
-     - it matters only when a miss reaches the CAM compare in the cycle right after the message that evicted its line; a bank carries out the second request only after the first has written the set, so the two messages arrive back to back only when the tracker's input queue has delayed the first, which no run arranges
-   * - 95, the reset of the tracker's memory test compare pipeline lost
+   * - 96, the reset of the tracker's memory test compare pipeline lost
      - the pipeline shifts in zeros while ``running`` is reset, and compares count only while a test runs, which a ring write cannot start within three cycles of a reset
-   * - 103, the tracker's test chip enable held high
+   * - 104, the tracker's test chip enable held high
      - it adds SRAM reads only while ``test_select`` is high and no element runs, and no output uses them
 
 Open points
 -----------
 
-- Mutants 13 and 28 of the tracker's draw are reachable but not reached, so the tracker's mutant bar for all modules is not met.
-- The protocol model's finding M1 (see :doc:`design_review`) has no bench case, because the bench's home agent does not snoop for requests left without a response at a core reset.
+- The tracker's mutant bar for all modules is not met (25 of 30).
+- No run checks a miss in the cycle right after the MISS that evicted its line, with a MemInv entry allocated, nor a FILL_DONE in the cycle right after the MISS that queued the eviction of its P way. Both pairs act on one set, so a bank sends them at least six cycles apart, and only a delay in the tracker's input queue can bring them together. Mutants 27 and 93 of the tracker's draw change these paths and are caught through line 0 instead.
 - Control outputs are checked for unknown values only by the four-state Icarus run, since Verilator is two-state.
 - The gate-level bench (``gatesim``) has run only at the bank level.

@@ -20,6 +20,7 @@ module dir_home_agent
     ha_req_data = '0;
     ha_rsp_credit = 1'b0;
     credit_is_extra = 1'b0;
+    home_snoops_at_reset = !$test$plusargs("home_drops");
   end
 
   logic ready_seen = 1'b0;

@@ -200,6 +200,12 @@ package dir_tb_pkg;
   bit ecc_injected = 1'b0;
   int unsigned request_watchdog_cycles = 20000;
 
+  // +home_drops keeps the model of a home agent that drops its requests at a core reset without snoops
+  bit home_snoops_at_reset = 1'b1;
+
+  // MemInv writes whose cover check waits for the responses to reads of the line that were already accepted
+  bit cover_owed [line_t];
+
   localparam int CREDIT_PROMPT = 0;
   localparam int CREDIT_HOLD   = 1;
   localparam int CREDIT_RANDOM = 2;
@@ -256,6 +262,13 @@ package dir_tb_pkg;
     end
   endfunction
 
+  function automatic void settle_cover(line_t line);
+    if (cover_owed.exists(line)) begin
+      cover_owed.delete(line);
+      check_line_cover(line, "after the responses to reads accepted before its MemInv");
+    end
+  endfunction
+
   function automatic void finish_request(request_t request);
     pending.delete(request.host_tag);
     pair_busy.delete(pair_key(request.cluster, request.line));
@@ -263,6 +276,7 @@ package dir_tb_pkg;
       pending_reads[request.line]--;
       if (pending_reads[request.line] == 0) begin
         pending_reads.delete(request.line);
+        settle_cover(request.line);
       end
     end
   endfunction
@@ -358,15 +372,31 @@ package dir_tb_pkg;
     finish_request(request);
   endfunction
 
-  // the home agent loses its outstanding requests with the core reset
+  // A read left without a response at a core reset is completed only after every other cluster has been snooped,
+  // with a downgrade for RdShared and an invalidation for RdOwn, because the directory may already have written a
+  // state to the device that only those snoops make true.
   function automatic void home_reset();
     request_t request;
     foreach (pending[tag]) begin
       request = pending[tag];
       pair_busy.delete(pair_key(request.cluster, request.line));
+      if (is_read(request.opcode) && in_window(request.line) && home_snoops_at_reset) begin
+        if (trace) begin
+          note($sformatf("reset: %s of line %h by cluster %0d unanswered, other clusters snooped",
+                         opcode_name(request.opcode), request.line, request.cluster));
+        end
+        modified[request.line] = modified_of(request.line) & bit_of(request.cluster);
+        if (request.opcode == HA_RD_OWN) begin
+          holders[request.line] = holders_of(request.line) & bit_of(request.cluster);
+        end
+      end
     end
     pending.delete();
     pending_reads.delete();
+    foreach (cover_owed[line]) begin
+      check_line_cover(line, "after the core reset");
+    end
+    cover_owed.delete();
     rsp_owed = 0;
     rsp_uncredited = 0;
     extra_rsp_credits = 0;
@@ -486,7 +516,13 @@ package dir_tb_pkg;
         installed[line]--;
       end
       device_meta[line] = meta_value;
-      check_line_cover(line, who);
+
+      // a read accepted earlier may carry the snoops that make the written state true in its response
+      if (pending_reads.exists(line)) begin
+        cover_owed[line] = 1'b1;
+      end else begin
+        check_line_cover(line, who);
+      end
       answer.is_drs = 1'b0;
       answer.meta_field = META_FIELD_STATE;
       answer.meta_value = meta_value;

@@ -682,6 +682,8 @@ task automatic test_tracker_full();
                    count_m2s(M2S_MEM_RD, line), count_m2s(M2S_MEM_INV, line), last_inv_meta(line)));
   end
 
+  parked_on_last_entry();
+
   section("R6: misses under M2S credit starvation");
   m2s_credit_mode = CREDIT_RANDOM;
   m2s_credit_percent = 10;
@@ -691,6 +693,110 @@ task automatic test_tracker_full();
   end
   wait_answered();
   m2s_credit_mode = CREDIT_PROMPT;
+endtask
+
+// a request parked on entry 30, the last entry that a token can name, behind 30 held misses
+task automatic parked_on_last_entry();
+  line_t       probes [BANKS];
+  line_t       held [TRACKERS];
+  int          held_bank [TRACKERS];
+  bit          probing [BANKS];
+  int          count;
+  int          rounds;
+  int          issued;
+  int          waited;
+  int          low_held;
+  bit          zero_held;
+
+  section("a request parked on entry 30 behind 30 held misses");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    probes[bank] = make_line(bank, 190, 61);
+    access(HA_RD_SHARED, 1, probes[bank], RSP_DEVICE, '0);
+    probing[bank] = 1'b0;
+  end
+  wait_quiet();
+
+  // A hit changes nothing and keeps its token, so an answered probe shows that its bank holds a token for one
+  // more miss. Misses go only to such banks, so when the 30th miss has taken its entry no bank holds a token,
+  // and the next token names entry 30.
+  count = 0;
+  rounds = 0;
+  zero_held = 1'b0;
+  while (count < TRACKERS - 2) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!probing[bank]) begin
+        expect_request(HA_RD_SHARED, 1, probes[bank], RSP_DIRECTORY, '0);
+        probing[bank] = 1'b1;
+      end
+    end
+    wait_cycles(16);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (probing[bank] && !pair_busy.exists(pair_key(1, probes[bank])) && count < TRACKERS - 2) begin
+        held[count] = make_line(bank, 160 + count, 60);
+
+        // Line 0 once entries 0 to 11 hold misses. After an idle cycle the message register holds zeros, so a miss
+        // on line 0 also matches the victim field of the message ahead, and its MemRd must still not wait.
+        low_held = 0;
+        for (int i = 0; i < count; i++) begin
+          low_held += tag_of_line(held[i]) < 12;
+        end
+        if (bank == 0 && low_held == 12 && !zero_held) begin
+          held[count] = make_line(0, 0, 0);
+          zero_held = 1'b1;
+        end
+        held_bank[count] = bank;
+        hold_line[held[count]] = 1'b1;
+        expect_request(HA_RD_SHARED, 2, held[count], RSP_DEVICE, '0);
+        waited = 0;
+        while (count_m2s(M2S_MEM_RD, held[count]) == 0 && waited < 40) begin
+          step();
+          waited++;
+        end
+        if (waited >= 40) begin
+          fail($sformatf("no MemRd for line %h with %0d other misses held", held[count], count));
+        end
+        wait_m2s(M2S_MEM_RD, held[count]);
+        probing[bank] = 1'b0;
+        count++;
+      end
+    end
+    rounds++;
+    if (rounds > 200) begin
+      abort($sformatf("only %0d misses held after %0d rounds of probes", count, rounds));
+    end
+  end
+
+  if (!zero_held) begin
+    fail("no miss on line 0 was made with entries 0 to 11 held");
+  end
+
+  // the bank that holds the token of entry 30 parks its request there, and the others wait for a token
+  issued = m2s_count;
+  for (int bank = 0; bank < BANKS; bank++) begin
+    for (int i = 0; i < count; i++) begin
+      if (held_bank[i] == bank) begin
+        expect_request(HA_RD_SHARED, 6, held[i], RSP_DIRECTORY, '0);
+        break;
+      end
+    end
+  end
+  wait_cycles(60);
+  note($sformatf("%0d misses held after %0d rounds, %0d requests waiting", count, rounds, pending.size()));
+  if (m2s_count != issued) begin
+    fail($sformatf("%0d M2S requests left while every entry but one was held", m2s_count - issued));
+  end
+  for (int i = 0; i < count; i++) begin
+    hold_line.delete(held[i]);
+  end
+  wait_answered();
+
+  // each line has its MemRd alone, and a replay that hits frees its entry without an M2S request
+  for (int i = 0; i < count; i++) begin
+    if (count_m2s(M2S_MEM_RD, held[i]) != 1 || count_m2s(M2S_MEM_INV, held[i]) != 0) begin
+      fail($sformatf("line %h: %0d MemRd and %0d MemInv, expected one MemRd", held[i],
+                     count_m2s(M2S_MEM_RD, held[i]), count_m2s(M2S_MEM_INV, held[i])));
+    end
+  end
 endtask
 
 // credit starvation and back-pressure
@@ -1043,6 +1149,105 @@ task automatic test_reset();
     end
   join
   wait_quiet();
+
+  reset_drops_downgrade();
+  line_zero_fill();
+endtask
+
+// a hit that downgrades the owner loses its response at a core reset after its line was written as Shared
+task automatic reset_drops_downgrade();
+  line_t ways [DIRECTORY_WAYS];
+  line_t owned;
+  line_t second;
+  line_t third;
+
+  section("M1: a downgrade whose response is lost at a core reset");
+  for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+    ways[way] = make_line(2, 180, 10 + way);
+  end
+  owned = make_line(2, 180, 30);
+  second = make_line(2, 180, 31);
+  third = make_line(2, 180, 32);
+
+  // cluster 1 owns the line in way 0, and hits leave way 6 the only way with its not-recently-used bit set
+  fill_set(2, 180, 10, DIRECTORY_WAYS, 5);
+  access(HA_RD_OWN, 1, owned, RSP_DEVICE, '0);
+  for (int way = 1; way <= 5; way++) begin
+    access(HA_RD_SHARED, 5, ways[way], RSP_DIRECTORY, '0);
+  end
+  wait_quiet();
+
+  rsp_credit_mode = CREDIT_HOLD;
+  for (int i = 0; i < HA_RSP_CREDITS; i++) begin
+    expect_request(HA_EVICT, 9, make_line(i % 2, 200 + i, 9), RSP_DIRECTORY, '0);
+  end
+  wait_answered();
+
+  // the downgrade waits in the block while two misses evict way 6 and then the line, which is S with both clusters
+  expect_request(HA_RD_SHARED, 0, owned, RSP_DIRECTORY, bit_of(1));
+  wait_cycles(20);
+  plain_request(HA_RD_SHARED, 0, second);
+  wait_m2s(M2S_MEM_INV, ways[6]);
+  plain_request(HA_RD_SHARED, 0, third);
+  wait_m2s(M2S_MEM_INV, owned);
+  if (last_inv_meta(owned) != META_SHARED) begin
+    fail($sformatf("line %h written with meta %b, expected Shared", owned, last_inv_meta(owned)));
+  end
+  wait_device_idle();
+  wait_cycles(20);
+  core_reset(10);
+  rsp_credit_mode = CREDIT_PROMPT;
+  wait_ready();
+
+  // the device holds the line as Shared, so this read misses and snoops nobody
+  expect_request(HA_RD_SHARED, 2, owned, RSP_DEVICE, '0);
+  wait_answered();
+endtask
+
+// After an idle cycle the tracker's message register holds zeros, which name line 0 as a victim. A miss on line 0
+// on one of entries 16 to 23, which read evict_held from the third copy of push_q, must still retire at its
+// FILL_DONE without an eviction. The entry that a miss takes is known only from its M2S tag, so the case is
+// repeated behind more held misses of the bank until one lands there, and an eviction notice frees the way each time.
+task automatic line_zero_fill();
+  line_t held [8];
+  line_t zero;
+  int    tag;
+  int    attempts;
+  int    reads;
+  int    writes;
+  string text;
+
+  section("line 0 filled on an entry of the third push group");
+  zero = make_line(0, 0, 0);
+  reads = count_m2s(M2S_MEM_RD, zero);
+  writes = count_m2s(M2S_MEM_INV, zero);
+  text = "";
+  tag = -1;
+  attempts = 0;
+  while (attempts < 8 && !(tag >= 16 && tag < 24)) begin
+    for (int i = 0; i < attempts; i++) begin
+      held[i] = make_line(0, 185 + i, 70 + attempts);
+      hold_line[held[i]] = 1'b1;
+      expect_request(HA_RD_SHARED, 1, held[i], RSP_DEVICE, '0);
+      wait_m2s(M2S_MEM_RD, held[i]);
+    end
+    access(HA_RD_OWN, 2, zero, RSP_DEVICE, meta_of(zero) == META_INVALID ? '0 : all_but(2));
+    tag = tag_of_line(zero);
+    text = {text, $sformatf(" %0d", tag)};
+    wait_cycles(30);
+    for (int i = 0; i < attempts; i++) begin
+      hold_line.delete(held[i]);
+    end
+    wait_answered();
+    access(HA_EVICT, 2, zero, RSP_DIRECTORY, '0);
+    attempts++;
+  end
+  note($sformatf("line 0 filled on entries%s", text));
+  reads = count_m2s(M2S_MEM_RD, zero) - reads;
+  writes = count_m2s(M2S_MEM_INV, zero) - writes;
+  if (writes != 0 || reads != attempts) begin
+    fail($sformatf("line 0: %0d MemRd and %0d MemInv, expected %0d MemRd", reads, writes, attempts));
+  end
 endtask
 
 // malformed inputs and the ring node
