@@ -3,7 +3,7 @@ dir_bank clock tree and routing
 
 .. image:: dir_bank_final.png
 
-The picture shows the routed bank of route 2 on M4 and M5, with the four SRAMs hatched along the south edge.
+The picture shows the routed bank of route 5 on M5, with the four SRAMs hatched along the south edge.
 
 Placement run 6 (14 chains) was taken through the clock tree, global and detailed routing and the final
 stage. The tree keeps the SRAM clock pins off the net while it is built and hangs each one on the clock input
@@ -251,3 +251,200 @@ The whole run was repeated on the same ECO database once the pending rows were r
 gained ``+test=evictions`` (``signoff run signoff/dir_bank.toml -j 8 --record``, 10 minutes). It ends
 ``SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: clocks``, with bench 14 of 14, gatesim 22 of 22
 and the port skew as the only open item.
+
+Route 5, gate copies by channel
+-------------------------------
+
+Route 5 rebuilt the bank from the floorplan with the repair margins of 15 ps for setup and 10 ps for hold and
+with the scan data ports keeping a quarter of the period inside. The RTL was not changed. The flow ran
+synthesis again because the SDC in the working tree was newer than its results, and it gave the same 13,677
+cells. The tree stage was changed for the port skew of route 4.
+
+Read again on the databases of route 4, the data registers arrived at 312 to 345 ps at SS on placement
+parasitics and at 411 to 451 ps on the global routes, against a mean of 361 ps over all registers. Four port
+registers were more than 58.8 ps from the mean, the worst ``read_data[408]`` at 89 ps. ``u_data_gate`` stood at
+(42.1, 59.7) um in the channel between SRAMs 0 and 1, and half of its 584 registers are in the channel
+between SRAMs 2 and 3. The SRAM views block M1 to M4 and M5 runs north and south, so a clock net that joins
+the two channels is routed through the band above the SRAMs, while the estimate before global routing takes
+the straight distance.
+
+``flow/scripts/cts_prepare_bank.tcl`` (``PRE_CTS_TCL``) runs the shared preparation and then copies every
+clock gate whose registers fall in more than one region with at least 32 registers each. The regions are
+the channels between the SRAMs and the band above them. Each copy takes the enable and test enable of its
+gate and the registers of its region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - west channel
+     - east channel
+     - band above the SRAMs
+   * - ``u_data_gate``
+     - 256 (``u_icg``)
+     - 256 (``u_icg_channel3``)
+     - 72 (``u_icg_top``)
+   * - ``u_decode_gate``
+     - 232 (``u_icg``)
+     - 232 (``u_icg_channel3``)
+     - 72 (``u_icg_top``)
+   * - ``u_update_gate``
+     - 231 (``u_icg``)
+     - 228 (``u_icg_channel3``)
+     - 126 (``u_icg_top``)
+
+A copy in a channel stands at the mouth of its channel, 2 um below the top edge of the SRAMs and above the
+centroid of its registers, and is held FIRM, because the tree builder moves every gate to the centroid of its
+registers. The first global route of route 5 was made with the copies at the centroids. The tree from the
+clock pin to the gates then reached the foot of both channels (``clknet_1_0__leaf_core_clk`` joined buffers at x = 32 and
+96 um below the SRAMs), and every gated branch lost about 95 ps on the global routes while the 150 ungated
+registers did not. At SS the ungated registers arrived at 297 to 312 ps and the gated ones at 381 to 517 ps,
+against a mean of 435 ps, and 256 port registers were more than 58.8 ps from it. The input paths into the
+ungated token registers lost what the mean gained, and that run was stopped at global route:
+
+.. code-block:: text
+
+   setup repair   final | ... | -23.587 | ... | 13 | u_tokens.held[3]$_SDFFE_PN0P_/D
+   hold repair    final | ... | -24.299 | -148.015 | read_data[12]$_DFF_P_/SI
+
+Three more changes came from the tree stage of route 5:
+
+- ``CTS_ARGS`` gives the stock flags and ``-macro_clustering_max_diameter 30``. With the default diameter of
+  168 um the tree builder grouped ``u_host_queue.g_entry[3].u_gate`` with the west channel's write gates behind
+  two delay buffers, and its registers arrived 53 ps after the mean at SS on placement parasitics.
+- ``flow/scripts/cts_finish_bank.tcl`` (``POST_CTS_TCL``) runs the shared finish and then puts a BUFx4 in front
+  of each SRAM clock pin and repairs again. The SRAMs join the tree at the clock input of their write gate after
+  it is built. SRAMs 2 and 3 both went on ``clknet_leaf_6_core_clk``, whose BUFx8 then drove 70 fF in 80 ps,
+  and the registers of ``g_write[3]`` arrived 69 ps after the mean on a global route without repair.
+- The hold repair after the tree left ``scan_in[8]`` to ``read_data[144]/SI`` 26 ps short at SS without adding
+  a buffer (RSZ-0064), so the preparation also puts a BUFx2 between each ``scan_in`` pin and its first flop.
+
+No buffer of the nine gates' trees stands outside the bounding box of its own registers. Of the 733 clock
+buffers and loads, 146 stand within 5 um of an SRAM pin edge (170 of 768 in route 4), because the read-data
+registers line those edges.
+
+Clock arrival at the registers was read in a scratch session with the SDC read again on the built tree, each
+register midway between early and late arrival as ``scripts/report_clock.tcl`` counts it, and the port
+registers found by tracing the netlist from the ports (1,457, as sign-off counts them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers at SS
+     - mean at SS
+     - port register farthest from the mean, SS and FF
+   * - route 4, tree (placement parasitics)
+     - data branch 312 to 345 ps
+     - not read
+     - not read
+   * - route 4, global route
+     - 305 to 451 ps
+     - 361 ps
+     - 89 ps and 81 ps (``read_data[408]``, ``read_data[404]``), 4 over
+   * - route 5, tree (placement parasitics)
+     - 323 to 390 ps
+     - 349 ps
+     - 27 ps and 24 ps (``command_we[2]``)
+   * - route 5, global route
+     - 333 to 405 ps
+     - 364 ps
+     - 31 ps and 26 ps (``write_data[265]``)
+
+At global route there was no overflow (175,996 um), and the flow's last repair ended at +15.0 ps of setup and
++10.0 ps of hold, both at their margins.
+
+Route 5a
+~~~~~~~~
+
+Detailed routing took 33 minutes on 4 threads and ended with no marker (5,492, 706, 448, 12 and 0), with
+144,465 um of wire and 181,137 vias, and ``check_antennas`` found nothing. The whole sign-off run
+(``signoff run signoff/dir_bank.toml -j 4 --record``, 17 minutes) ended
+``SIGNOFF FAIL dir_bank (not signed off): 25 passed; failed: structure, slack, clocks``. The port skew passes
+in every mode and corner, and only the pending row of route 4 is left under ``clocks``:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk 0.040018 ns (at most 0.0588), read_data[414]$_DFF_P_/CLK at 0.2912, mean 0.3312; 0 of 1457 port registers over
+   pass port_skew/func/FF/core_clk 0.030383 ns (at most 0.0588), read_data[414]$_DFF_P_/CLK at 0.1568, mean 0.1872; 0 of 1457 port registers over
+   pass hold/func/FF 0.005268 ns (at least 0), write_data[129]$_SDFF_PP0_/QN to g_sram[1].u_sram.u_macro/wd_in[1]
+   fail setup/func/SS: -0.047625 ns (at least 0), decode_op[44]$_DFF_P_/QN to update_ways[332]$_DFF_P_/D; 87 of 6944 endpoints miss, by 1.114 ns in all
+   fail undriven: 14 undriven nets and pins not listed under [[allow]] what = "undriven": hold2186.A, hold2199.A, hold2280.A, scan_in_10__buffer.A, scan_in_11__buffer.A and 9 more
+
+The structure misses were the scan input buffers. The first version moved each ``scan_in`` pin to a new net
+and drove the old net, which carries the port's name, from the buffer, so the written netlist read the buffer
+as a second driver of the port. The script now keeps the port on its net and moves the loads. The tree and
+global routes did not change with that (the same 175,996 um, +15.0 ps and +10.0 ps after repair), and route 5
+was routed again from the tree stage.
+
+Route 5b
+~~~~~~~~
+
+Detailed routing took 39 minutes on 4 threads and ended with no marker (5,494, 682, 444, 8 and 0), with
+144,416 um of wire and 180,192 vias, and ``check_antennas`` found nothing. The views for the top were written
+from it (``make abstract-dir_bank VIEW_VARIANT=base``), one corner a session, and were not read back. The
+clock report (``make clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=base``) reads the extracted SPEF:
+
+.. code-block:: text
+
+   clock core_clk corner slow registers 3187 min 0.289 mean 0.332 max 0.377 spread 0.088
+   clock core_clk corner fast registers 3187 min 0.157 mean 0.187 max 0.217 spread 0.060
+   clock core_clk corner slow gates 27 min 0.103 mean 0.225 max 0.283 spread 0.180
+   clock core_clk corner slow macros 4 min 0.293 mean 0.314 max 0.324 spread 0.031
+
+The SRAMs are clocked 67 ps later than in route 2 (0.314 ns against 0.247 ns at SS), behind their own buffers.
+
+The whole sign-off run (``signoff run signoff/dir_bank.toml -j 4 --record``, 15 minutes, ``variant = "base"``)
+ends ``SIGNOFF FAIL dir_bank (not signed off): 26 passed; failed: slack, clocks``. The port skew passes in
+every mode and corner, and ``clocks`` fails only because the pending row of route 4 had nothing left under it,
+so that row was taken out. Setup misses at SS on six decode-to-update paths, which now stand in
+``signoff/pending``:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk 0.039331 ns (at most 0.0588), read_data[414]$_DFF_P_/CLK at 0.2922, mean 0.3316; 0 of 1457 port registers over
+   pass port_skew/func/FF/core_clk 0.030074 ns (at most 0.0588), read_data[414]$_DFF_P_/CLK at 0.1573, mean 0.1873; 0 of 1457 port registers over
+   pass hold/func/FF 0.006828 ns (at least 0), write_data[129]$_SDFF_PP0_/QN to g_sram[1].u_sram.u_macro/wd_in[1]
+   pass slew/func/SS 0 pins over; worst _12560_/A1 0.3072 ns (at most 0.32)
+   pass port_buffers 0 ports meet logic with no buffer or pad between
+   fail setup/func/SS: -0.022852 ns (at least 0), decode_op[43]$_DFF_P_/QN to update_ways[426]$_DFF_P_/D; 6 of 6944 endpoints miss, by 0.07372 ns in all
+
+It passes drc (no marker outside the 13 rules that stock blocks break, 11,112 markers in those, on 36 of the
+169 windows), lvs, equiv, rtl, routing, ir (at most 0.24% drop), power (23.7 mW), bench 14 of 14, gatesim 22
+of 22, mutants and coverage. The worst setup slack went from +15.0 ps in the flow's last read on the global
+routes to -22.9 ps routed. In route 5a the path from ``decode_op[44]`` to ``update_ways[332]`` read +18.7 ps on
+the global routes and -47.6 ps routed, 58 ps of it in the data path. In a
+scratch session on the global routes of route 5, a setup repair with a 60 ps margin reached +48.3 ps with 400
+resized cells and 27 buffers (6 um2) and left hold at -15 ps until hold is repaired again. It was not taken
+into the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+     - port skew at SS
+     - register spread at SS
+     - slew over the limit
+   * - route 4 with the ECO stage, sign-off
+     - +0.002 ns
+     - +0.004 ns
+     - 0.065 ns, 2 registers over
+     - 0.119 ns
+     - 0 pins
+   * - route 5a, sign-off
+     - -0.048 ns, 87 endpoints
+     - +0.005 ns
+     - 0.040 ns
+     - not read
+     - 0 pins
+   * - route 5b, sign-off
+     - -0.023 ns, 6 endpoints
+     - +0.007 ns
+     - 0.039 ns
+     - 0.088 ns
+     - 0 pins
+
+The views of route 5b were not compared with the flat netlist, the top was not built on them, and the ECO
+stage was not run on route 5b.

@@ -1,9 +1,9 @@
 include = "signoff/dir_bank.limits.toml"
 design = "designs/dir_bank.json"
 
-# the layout after the ECO stage (flow variant eco); -D variant=base reads the flow's own final stage
+# the flow's own final stage (flow variant base); -D variant=eco reads the layout after the ECO stage
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"

@@ -34,6 +34,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # one region on core_clk, its chain count read from the package
 export SCAN_REGIONS = core core_clk BANK_SCAN_CHAINS
 
+# clock tree
+# the data, decode and update gates get a copy in each channel between the srams before the tree is built,
+# and each sram clock pin takes a buffer of its own once it has joined the tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare_bank.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish_bank.tcl
+# The tree builder grouped clock gates up to 168 um apart behind one delay buffer, which left one host-queue
+# gate 53 ps after the mean register arrival at SS. Gates are grouped within 30 um, with the stock flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -macro_clustering_max_diameter 30
+
 # routing
 # a partition routes on M2 to M5 and leaves M6 and above to the top
 export MIN_ROUTING_LAYER = M2
