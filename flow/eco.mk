@@ -11,12 +11,21 @@ ECO_CORNERS = slow fast
 ECO_SETUP_MARGIN = 0.025
 ECO_HOLD_MARGIN = 0.005
 
-# The tracker's hold repair on extracted parasitics added 1,274 cells for 67 endpoints that missed by 2.7 ps at
-# most, and the incremental route then stopped twice on scan-enable pins without an access point beside the
-# new buffers (DRT-1231). Its ECO repairs port buffers, slew and setup only, and its hold miss stays listed.
+# Hold is repaired on every level. The tracker's route after its hold repair on run 5 stopped twice on scan
+# pins without an access point (DRT-1231), and flow/scripts/eco.tcl now routes the nets of such pins anew.
 ECO_REPAIR_HOLD_dir_bank = 1
-ECO_REPAIR_HOLD_dir_tracker = 0
+ECO_REPAIR_HOLD_dir_tracker = 1
 ECO_REPAIR_HOLD_dir_top = 1
+
+# Global routing during the repair: incremental, or full after it (see flow/scripts/eco.tcl). On the tracker's
+# run 5 database the setup repair stopped in the incremental router with GRT-0703 and went through with a full
+# global route, which takes the tracker's own layer capacities. On run 6 both ways stopped in the repair (a
+# segmentation fault in the router's callback, and RSZ-0074). The bank's route 5 stopped with GRT-0703 in the
+# same repair and went through with a full global route.
+ECO_GLOBAL_ROUTE_dir_bank = full
+ECO_GLOBAL_ROUTE_dir_tracker = full
+ECO_GLOBAL_ROUTE_dir_top = incremental
+ECO_GLOBAL_ROUTE_TCL_dir_tracker = $(CURDIR)/flow/scripts/grt_layers_tracker.tcl
 
 # ECO_WORK_HOME moves a level's work folder, for example to a copy of its database
 eco_work = $(or $(ECO_WORK_HOME),$(CURDIR)/build/$(1))
@@ -35,6 +44,7 @@ $(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.
 	)
 	$(call eco_orfs,$(1)) ECO_STEP=repair ECO_INPUT=$(call eco_results,$(1))/base \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD_$(1)) \
+	  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE_$(1)) ECO_GLOBAL_ROUTE_TCL=$(ECO_GLOBAL_ROUTE_TCL_$(1)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(call eco_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/eco/6_1_fill.sdc $(call eco_results,$(1))/eco/6_final.sdc

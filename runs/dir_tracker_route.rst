@@ -3,7 +3,7 @@ dir_tracker clock tree and routing
 
 .. image:: dir_tracker_final.png
 
-The picture shows run 5 after the final stage, with filler cells over the whole core and the payload and
+The picture shows run 6 after the final stage, with filler cells over the whole core and the payload and
 eviction queue SRAMs hatched in the middle rows. ``dir_tracker_global_route.png`` shows run 4 at global route.
 
 Placement run 3 (27 chains) went through the clock tree and global route first. The tree stage closed in the
@@ -158,3 +158,200 @@ pins without an access point, each time on a scan pin that the ECO had not touch
 The ECO destroys the wires of the named nets and routes once more, and the second attempt met another such
 pin after two iterations (25 minutes on 8 threads). The tracker's sign-off therefore reads the flow's own
 final stage (``variant = "base"``), its views come from there, and its misses stay in ``signoff/pending``.
+
+
+Run 6
+-----
+
+Run 6 starts again from synthesis in the same outline. In the RTL, ``evict_held`` now reads four copies of
+``push_q``, each serving eight entries, because in run 5 ``push_q`` drove 81 loads through one buffer into the
+line gates' enables. ``push_q`` and its copies are kept registers. Without the keep on ``push_q`` itself,
+synthesis merged it into one of the copies. In the synthesized netlist each copy reaches 16 loads. The flow
+now repairs setup to 15 ps and hold to 10 ps above zero, and the scan data ports are given 0.75 of the period
+outside the partition.
+
+Two steps of the tracker's global-route stage changed as well. The repairs of that stage aim 30% below the
+slew limit (``flow/scripts/grt_tracker.tcl``), because the scan-enable pins that failed in run 5 came out of
+detailed routing about 24% over their global-route slew. After the repair on global routes, every input port
+that still meets logic directly gets a buffer at its pin (``flow/scripts/grt_finish_tracker.tcl``). A first
+version put that buffer ahead of global routing and kept it from the repairs, and hold repair then stopped on
+it (``RSZ-3009`` at ``scan_in[18]``). With the step after the repair, hold buffers already stood at every
+scan input, and the step found no bare port.
+
+The tree stage added 2,682 hold buffers and left hold misses of up to 33 ps on paths from the scan inputs
+(RSZ-0064). The repair on global routes added 158 more, and global routing left no overflow
+(``make report-dir_tracker REPORT_STAGE=...``):
+
+.. code-block:: text
+
+   4_1_cts  slow setup wns 0.015 ns, tns 0.000 ns
+   4_1_cts  slow hold wns -0.033 ns, tns -0.256 ns
+   4_1_cts  fast hold wns -0.021 ns, tns -0.134 ns
+   5_1_grt  slow setup wns 0.004 ns, tns 0.000 ns
+   5_1_grt  slow hold wns 0.016 ns, tns 0.000 ns
+   5_1_grt  fast hold wns 0.010 ns, tns 0.000 ns
+   5_1_grt  cells 39831, cell area 5734.3 um2, macro area 136.2 um2, utilization 59.2%
+
+   Layer         Resource        Demand        Usage (%)
+   M2              171009        110534           64.64%
+   M3              292601        169315           57.87%
+   M4              271972        125640           46.20%
+   M5              288749         57801           20.02%
+
+On global routes the worst line-gate enable had 25 ps of slack, and its path no longer started at ``push_q``.
+The worst setup paths were the bank fill outputs at +3.6 ps.
+
+Detailed routing on 7 threads was first stopped by the kernel after 42 minutes, out of memory while an ECO
+experiment on a copy of run 5 and other levels' routes ran on the same machine. It was started again from the
+same global routes and ended with no violation after 12 iterations in 120 minutes, with 265,476 um of wire and
+449,186 vias. The markers fell as
+13,946, 2,181, 1,909, 108, 23, 26, 10, 10, 1, 1, 1 and 0.
+
+Timing of the final database on the flow's extracted SPEF (``make report-dir_tracker REPORT_STAGE=6_final``):
+
+.. code-block:: text
+
+   slow setup wns -0.011 ns, tns -0.019 ns
+   slow hold wns 0.017 ns, tns 0.000 ns
+   fast setup wns 0.069 ns, tns 0.000 ns
+   fast hold wns 0.005 ns, tns 0.000 ns
+
+   entry_state[18][2]$_SDFFCE_PN0P_/QN   g_line[4].u_gate.u_icg/ENA   -10.88
+   entry_state[18][2]$_SDFFCE_PN0P_/QN   g_line[3].u_gate.u_icg/ENA    -8.03
+
+     10   16.006  202.769  147.981  430.131 ^ entry_state[18][2]$_SDFFCE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+      3   10.960  151.232  120.597  550.729 v _35113_/Y (NAND2x1_ASAP7_75t_R)
+      ...
+      9   11.870  126.402   56.216  973.181 ^ _35724_/Y (NOR2x1_ASAP7_75t_SL)
+      6   13.976  223.750  124.571 1129.349 ^ _36761_/Y (AND3x1_ASAP7_75t_R)
+      1    5.069   83.843  101.474 1230.823 ^ _37142_/Y (AO21x1_ASAP7_75t_R)
+                           158.768 1334.768   clock network delay (propagated)
+
+The two failing paths run from an entry's state through the 32-entry reduction of ``victim_pending`` into
+``invalidate_slot`` and the enables of two line gates. The gates are clocked 123 ps before the launching
+register (159 against 282 ps), and the path lost 36 ps between global and detailed routing. Splitting
+``push_q`` removed its 81-load buffer from these paths, but the reduction itself still meets gates that are
+clocked that early. An enable computed one cycle ahead, or a later clock for the line gates, was not tried.
+
+Clock figures of the final stage (``make clock-dir_tracker CLOCK_STAGE=6_final``):
+
+.. code-block:: text
+
+   clock core_clk corner slow registers 6445 min 0.233 mean 0.254 max 0.282 spread 0.049
+   clock core_clk corner fast registers 6445 min 0.130 mean 0.146 max 0.175 spread 0.045
+   clock core_clk corner slow gates 68 min 0.135 mean 0.154 max 0.192 spread 0.058
+   clock core_clk corner slow macros 2 min 0.203 mean 0.242 max 0.281 spread 0.078
+
+The views for the top were written from this database (``make abstract-dir_tracker``), one corner a session.
+
+Sign-off of run 6
+-----------------
+
+The whole sign-off run (``signoff run signoff/dir_tracker.toml -j 7 --record``, 15 minutes) ends with
+``SIGNOFF FAIL dir_tracker (not signed off): 25 passed; failed: slack, electrical; open: mutants``. Hold,
+slew and the port buffers now pass, and their rows in ``signoff/pending`` were removed. The only misses are
+the two setup paths above, in the func and mbist modes, now listed in ``signoff/pending`` with the figures of
+run 6. A run of ``--only lock,slack,electrical`` on the updated list then reads electrical as passed and slack
+as open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.010877 ns (at least 0), entry_state[18][2]$_SDFFCE_PN0P_/QN to g_line[4].u_gate.u_icg/ENA; 2 of 12994 endpoints miss, by 0.0189 ns in all
+   fail setup/mbist/SS: -0.010877 ns (at least 0), entry_state[18][2]$_SDFFCE_PN0P_/QN to g_line[4].u_gate.u_icg/ENA; 2 of 13063 endpoints miss, by 0.0189 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 5
+     - run 6
+   * - setup at SS
+     - -0.027 ns, 12 endpoints
+     - -0.011 ns, 2 endpoints
+   * - TNS at SS
+     - -0.086 ns
+     - -0.019 ns
+   * - hold at FF
+     - -0.0027 ns, 67 endpoints
+     - +0.0055 ns
+   * - slew at FF
+     - 24 pins over, up to 0.336 ns
+     - none over
+   * - bare input ports
+     - 3
+     - 0
+   * - cell area
+     - 5,435 um2
+     - 5,734 um2
+   * - wire
+     - 258,649 um, 437,372 vias
+     - 265,476 um, 449,186 vias
+   * - detailed routing
+     - 10 iterations, 114 minutes on 8 threads
+     - 12 iterations, 120 minutes on 7 threads
+   * - checks passed
+     - 22
+     - 25
+
+ECO stage on run 6
+------------------
+
+``make eco-dir_tracker NUM_CORES=7`` read run 6 with setup at -10.9 ps on two endpoints, hold at +17.6 ps
+(SS) and +5.5 ps (FF), no slew miss and no bare input port. Its setup repair stopped at the first move with a
+segmentation fault in the global router's database callback (``grt::GlobalRouter::addDirtyNet``, reached from
+``dbInst::swapMaster`` in a Vt swap), although the global router had not been started in that session. The
+same step with the incremental global router stopped with
+``RSZ-0074 Failed to build tree from global routes for pin 'fill_data_q\[3\]\[25\]$_DFF_P_/QN'``. No ECO
+layout of run 6 exists, and sign-off reads ``base``.
+
+The incremental global router had stopped the setup repair on a copy of the run 5 database too, with
+GRT-0703, once the scan ports carried their new budgets. Without it (``ECO_GLOBAL_ROUTE = full`` in
+``flow/eco.mk``, a full global route after the repair) the same repair went through on that copy and met
+setup at +25 ps. Hold was not repaired in that experiment and read -20 ps at SS afterwards, so the tracker's
+ECO now repairs hold as the other levels' do.
+
+Pin access in the ECO route
+---------------------------
+
+The ECO routes of run 5 stopped on three pins without an access point (DRT-1231). All three are scan flop
+pins whose M2 bar reaches a few nm across a gcell line, and none of the three was touched by the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - M2 bar (x, nm)
+     - gcell line
+     - across
+     - stopped in iteration
+   * - ``ndr_retire[19]$_SDFF_PN0_/SE``
+     - 35,905 to 36,923
+     - 35,910
+     - 5 nm
+     - 0
+   * - ``g_queue[1].u_queue.g_storage[2].word[60]$_DFF_P_/SI``
+     - 8,999 to 9,122
+     - 9,120
+     - 2 nm
+     - 2
+   * - ``g_queue[1].u_queue.g_storage[5].word[35]$_DFF_P_/SE``
+     - 5,125 to 6,143
+     - 5,130
+     - 5 nm
+     - 2
+
+The gcells are 570 nm wide, and the three lines fit the edges of routing boxes of seven gcells, unshifted in
+iteration 0 and shifted by five gcells in iteration 2. No M3 track (9 nm plus a multiple of 36 nm) falls
+in any of the slivers, and the pins' own access points lie on the far side of the line (``SE`` at 1,215 nm
+into the cell). The box on the near side therefore holds the pin but no access point of it. In the database
+each of the three pins has its preferred access point, and in a probe of the ECO's placement (port and slew
+buffers only) none of the cells beside them was new or resized.
+A repeat of the ECO on the copy with a full global route and a fresh ``pin_access`` found an access point on
+every standard-cell pin and still stopped on ``ndr_retire[19]$_SDFF_PN0_/SE`` at 30% of iteration 0. The
+pins named so far were on nets that already had wires and were ripped up near new markers, and a net whose
+wires the ECO destroyed routed past the same pin in the next attempt.
+
+``flow/scripts/eco.tcl`` therefore destroys, before routing, the wires of every net that has a pin shape on
+the lowest routing layer cut by a gcell line with no track of the layer above between the line and the end of
+the shape. On the run 5 database these are 982 nets, among them the three above. This step has not yet been
+through a complete ECO route, since neither ECO run on run 6 reached routing.

@@ -1,8 +1,8 @@
 include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
 
-# The flow's own final stage: the tracker's ECO stage stopped twice in its incremental route on pins without
-# an access point (DRT-1231), so its sign-off reads base. -D variant=eco reads an ECO layout once one exists.
+# The flow's own final stage: the tracker's ECO stage on run 6 stopped in its setup repair, so its sign-off
+# reads base. -D variant=eco reads an ECO layout once one exists.
 [vars]
 variant = "base"
 

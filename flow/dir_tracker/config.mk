@@ -38,5 +38,7 @@ export SCAN_REGIONS = core core_clk TRACKER_SCAN_CHAINS
 # a partition routes on M2 to M5 and leaves M6 and above to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
-# chain-end buffers, then global routes that leave more of M2 and M3 to pin access
+# chain-end buffers, global routes that leave more of M2 and M3 to pin access, and a 30% slew margin
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_tracker.tcl
+# the repair on global routes, then a buffer at every input port that still meets logic directly
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_finish_tracker.tcl

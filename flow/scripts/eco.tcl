@@ -9,10 +9,15 @@ set started [clock seconds]
 set repair [expr { ![env_var_equals ECO_STEP read] }]
 
 # Global routing records every change from here on. It must start ahead of the parasitics, or the
-# repair stops with EST-0104.
+# repair stops with EST-0104. With ECO_GLOBAL_ROUTE = full it stays off during the repair, and every net
+# is routed globally again before detailed routing. On the tracker's run 5 database the incremental router
+# stopped the setup repair with GRT-0703 (no routed segment at a pin), and without it the repair went through.
+set full_global_route [env_var_equals ECO_GLOBAL_ROUTE full]
 if { $repair } {
   remove_fillers
-  global_route -start_incremental
+  if { !$full_global_route } {
+    global_route -start_incremental
+  }
 }
 
 # parasitics of the routed wires
@@ -74,6 +79,17 @@ proc report_eco { label } {
   }
   puts $stream [format "%s slew: %d pins over the limit, %d over the capacitance limit" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+  # functional mode alone, as sign-off reads it, where the scan enable is held low
+  set_case_analysis 0 [get_ports scan_en]
+  foreach corner $::env(CORNERS) {
+    foreach {side check} {max setup min hold} {
+      puts $stream [format "%s %s %s with scan_en at 0: wns %.4f ns, %d failing endpoints" $label $corner $check \
+        [expr { [sta::time_ui_sta [sta::worst_slack -corner $corner -$side]] * 1e9 }] \
+        [failing_endpoints $side $corner]]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
   close $stream
   puts [exec cat $report]
 
@@ -280,6 +296,77 @@ foreach net [signal_nets $block] {
   }
 }
 utl::report "ECO: $added cells added, $resized resized, $removed removed, $rerouted nets to reroute"
+
+# pins cut by a routing box
+# Detailed routing works in boxes of whole gcells and shifts them each iteration. Where a pin shape on the
+# lowest routing layer reaches a few nm across a gcell line, with no track of the layer above inside that
+# sliver, the box on that side holds the pin but none of its access points. A routed net that is ripped up
+# there stops the ECO route with DRT-1231: in the tracker the scan flops' M2 bars of SE and SI, 2 to 5 nm
+# across the line, on nets that the ECO had not touched. Such nets lose their wires here and are routed
+# again from the start, which the router does by access point.
+set tech [[ord::get_db] getTech]
+set bottom [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set above [$tech findRoutingLayer [expr { [$block getMinRoutingLayer] + 1 }]]
+if { [$bottom getDirection] ne "HORIZONTAL" || [$above getDirection] ne "VERTICAL" } {
+  error "ECO: the check of pins cut by a routing box expects a horizontal lowest routing layer"
+}
+set lines [lsort -integer [[$block getGCellGrid] getGridX]]
+set tracks [lsort -integer [[$block findTrackGrid $above] getGridX]]
+
+proc no_track_between { tracks low high } {
+  set index [lsearch -sorted -integer -bisect $tracks $low]
+  if { $index >= 0 && [lindex $tracks $index] == $low } {
+    return 0
+  }
+  set next [lindex $tracks [expr { $index + 1 }]]
+  return [expr { $next eq {} || $next > $high }]
+}
+
+set cut_nets 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] } {
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set width [$master getWidth]
+  set orient [$inst getOrient]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set cut 0
+    foreach pin [[$term getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        if { [$box getTechLayer] ne $bottom } {
+          continue
+        }
+        if { $orient in {MY R180} } {
+          set low [expr { $inst_x + $width - [$box xMax] }]
+          set high [expr { $inst_x + $width - [$box xMin] }]
+        } else {
+          set low [expr { $inst_x + [$box xMin] }]
+          set high [expr { $inst_x + [$box xMax] }]
+        }
+        set index [lsearch -sorted -integer -bisect $lines $low]
+        foreach line [lrange $lines [expr { $index + 1 }] end] {
+          if { $line >= $high } {
+            break
+          }
+          if { [no_track_between $tracks $low $line] || [no_track_between $tracks $line $high] } {
+            set cut 1
+          }
+        }
+      }
+    }
+    if { $cut } {
+      odb::dbWire_destroy [$net getWire]
+      incr cut_nets
+    }
+  }
+}
+utl::report "ECO: $cut_nets nets with a pin cut by a gcell line and no track beside it, to reroute"
 report_eco repaired
 
 # incremental routing
@@ -319,7 +406,12 @@ proc route_detailed { block } {
   detailed_route {*}$arguments
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if { $full_global_route } {
+  source_env_var_if_exists ECO_GLOBAL_ROUTE_TCL
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 route_detailed $block
 
 # antennas, three repairs at most

@@ -1,11 +1,9 @@
 # the tracker's step before global routing: chain-end buffers, then the global-route capacity
-# With the platform's flat adjustment of 0.25, global routing used 55% of M2, 47% of M3, 38% of M4 and 14%
-# of M5, and detailed routing of run 4 still had 3,306 markers after two and a half iterations (75 minutes
-# on 4 threads). M2 holds the pin access of the queue multiplexers, so global routes are moved up: less of
-# M2 and M3 is offered to them and more of M4 and M5. The adjustment is set here, not in FASTROUTE_TCL,
-# because the floorplan stage stores that one in the database and placement reads it too.
 source [file join [file dirname [file normalize [info script]]] scan_out_buffers.tcl]
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
+source [file join [file dirname [file normalize [info script]]] grt_layers_tracker.tcl]
+
+# slew repair on global routes
+# In run 5 the scan-enable pins of the slot_next registers met the 20% margin on global routes and came out of
+# detailed routing at 317 ps (SS) and 336 ps (FF) against 320, about 24% over their global-route slew. The
+# repairs of this stage therefore aim 30% below the limit.
+set ::env(SLEW_MARGIN) 30
