@@ -40,12 +40,14 @@ include flow/eco.mk
 # hand-off views of the signed-off levels
 -include flow/handoff.mk
 
-# every level from a clean checkout to GDS, the ECO stage of the bank, the partitions' views,
-# a whole sign-off run of every level and the project's own checks on the final netlists
+# every level from a clean checkout to GDS, each partition's ECO and Vt stages as signoff/partitions.toml names
+# its variant, the partitions' views, a whole sign-off run of every level, the project's own checks on the final
+# netlists and the hand-off views
 .PHONY: signoff
 signoff:
 	$(MAKE) dir_bank-finish dir_tracker-finish
-	$(foreach block,$(PARTITIONS),$(if $(filter eco,$(PARTITION_VARIANT_$(block))),$(MAKE) eco-$(block) &&)) true
+	$(foreach block,$(PARTITIONS),$(if $(filter eco vt,$(PARTITION_VARIANT_$(block))),$(MAKE) eco-$(block) &&) \
+	  $(if $(filter vt,$(PARTITION_VARIANT_$(block))),$(MAKE) vt-$(block) &&)) true
 	$(MAKE) abstracts
 	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_bank)
 	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_tracker)
@@ -54,6 +56,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # partition views for the top

@@ -27,6 +27,10 @@ ECO_GLOBAL_ROUTE_dir_tracker = full
 ECO_GLOBAL_ROUTE_dir_top = incremental
 ECO_GLOBAL_ROUTE_TCL_dir_tracker = $(CURDIR)/flow/scripts/grt_layers_tracker.tcl
 
+# The tracker's run 6 misses setup by 11 ps on two paths, and its repair stopped in the router both ways, so
+# its ECO swaps the cells of the late paths to SLVT in place and routes nothing.
+ECO_SCRIPT_dir_tracker = eco_vt.tcl
+
 # ECO_WORK_HOME moves a level's work folder, for example to a copy of its database
 eco_work = $(or $(ECO_WORK_HOME),$(CURDIR)/build/$(1))
 eco_results = $(call eco_work,$(1))/results/asap7/$(1)
@@ -45,7 +49,7 @@ $(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.
 	$(call eco_orfs,$(1)) ECO_STEP=repair ECO_INPUT=$(call eco_results,$(1))/base \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD_$(1)) \
 	  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE_$(1)) ECO_GLOBAL_ROUTE_TCL=$(ECO_GLOBAL_ROUTE_TCL_$(1)) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $(ECO_SCRIPT_$(1)),eco.tcl) RUN_LOG_NAME_STEM=6_eco run
 	$(call eco_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/eco/6_1_fill.sdc $(call eco_results,$(1))/eco/6_final.sdc
 	$(call eco_orfs,$(1)) do-gds
@@ -53,3 +57,23 @@ $(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.
 	)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Vt swaps on a level's ECO layout, in the flow variant vt, for example make vt-dir_bank
+# The bank's ECO layout missed hold by 4.8 ps at SS on two scan input paths in sign-off, 6 ps worse than its
+# own read, so the swaps aim 12 ps above zero. No wire moves, so the stage ends with the flow's final report
+# and GDS.
+VT_HOLD_MARGIN = 0.012
+vt_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
+
+define vt_rules
+.PHONY: vt-$(1)
+vt-$(1): $(call eco_results,$(1))/vt/6_final.gds
+
+$(call eco_results,$(1))/vt/6_final.gds: $(call eco_results,$(1))/eco/6_final.odb
+	$(call vt_orfs,$(1)) ECO_INPUT=$(call eco_results,$(1))/eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
+	$(call vt_orfs,$(1)) do-6_report
+	cp $(call eco_results,$(1))/vt/6_1_fill.sdc $(call eco_results,$(1))/vt/6_final.sdc
+	$(call vt_orfs,$(1)) do-gds
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call vt_rules,$(level))))

@@ -1,14 +1,12 @@
-include = "signoff/dir_bank.limits.toml"
+include = ["signoff/dir_bank.limits.toml", "signoff/partitions.toml"]
 design = "designs/dir_bank.json"
 
-# the flow's own final stage (flow variant base); -D variant=eco reads the layout after the ECO stage
-[vars]
-variant = "base"
-
+# the layout of the flow variant that signoff/partitions.toml names, which the top is built on;
+# -D bank_variant=base reads the flow's own final stage
 [files]
 synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"
-odb = "build/dir_bank/results/asap7/dir_bank/$variant/6_final.odb"
-gds = "build/dir_bank/results/asap7/dir_bank/$variant/6_final.gds"
+odb = "build/dir_bank/results/asap7/dir_bank/$bank_variant/6_final.odb"
+gds = "build/dir_bank/results/asap7/dir_bank/$bank_variant/6_final.gds"
 
 [[mode]]
 name = "func"

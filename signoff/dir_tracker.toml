@@ -1,15 +1,12 @@
-include = "signoff/dir_tracker.limits.toml"
+include = ["signoff/dir_tracker.limits.toml", "signoff/partitions.toml"]
 design = "designs/dir_tracker.json"
 
-# The flow's own final stage: the tracker's ECO stage on run 6 stopped in its setup repair, so its sign-off
-# reads base. -D variant=eco reads an ECO layout once one exists.
-[vars]
-variant = "base"
-
+# the layout of the flow variant that signoff/partitions.toml names, which the top is built on;
+# -D tracker_variant=base reads the flow's own final stage
 [files]
 synth = "build/dir_tracker/results/asap7/dir_tracker/base/1_2_yosys.v"
-odb = "build/dir_tracker/results/asap7/dir_tracker/$variant/6_final.odb"
-gds = "build/dir_tracker/results/asap7/dir_tracker/$variant/6_final.gds"
+odb = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/6_final.odb"
+gds = "build/dir_tracker/results/asap7/dir_tracker/$tracker_variant/6_final.gds"
 
 [[mode]]
 name = "func"

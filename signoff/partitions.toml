@@ -2,5 +2,5 @@
 # built on exactly these: flow/dir_top/partitions.mk reads this file for the flow, and signoff/dir_top.toml
 # includes it.
 [vars]
-bank_variant = "base"
-tracker_variant = "base"
+bank_variant = "vt"
+tracker_variant = "eco"

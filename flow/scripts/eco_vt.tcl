@@ -1,0 +1,173 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set input $::env(ECO_INPUT)
+read_db $input/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# parasitics of the routed wires, which no swap changes
+set spef $input/6_final.spef
+if { ![file exists $spef] || [file mtime $spef] < [file mtime $input/6_final.odb] } {
+  error "ECO: $spef is missing or older than the database beside it"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+# functional paths only, as sign-off times func and mbist
+set_case_analysis 0 [get_ports scan_en]
+
+proc report_slack { label } {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      utl::report [format "ECO %s: %s %s wns %.4f ns" $label $corner $side \
+        [expr { [sta::time_ui_sta [sta::worst_slack -corner $corner -$side]] * 1e9 }]]
+    }
+  }
+}
+report_slack before
+
+# logic cells of a path's data part, each with its output pin on the path, from the startpoint on
+# The path also holds the launching clock's tree, so the data part starts after the last register output or
+# port on it.
+proc data_path_cells { path_end } {
+  set pins [lreverse [[$path_end path] pins]]
+  set start 0
+  for { set index 0 } { $index < [llength $pins] } { incr index } {
+    set term [sta::sta_to_db_pin [lindex $pins $index]]
+    if { $term eq "NULL" || $term eq "" } {
+      set start [expr { $index + 1 }]
+    } elseif { [regexp {^(DFF|SDF|ICG)} [[[$term getInst] getMaster] getName]] && [$term isOutputSignal] } {
+      set start [expr { $index + 1 }]
+    }
+  }
+  set cells {}
+  foreach pin [lrange $pins $start end] {
+    set term [sta::sta_to_db_pin $pin]
+    if { $term eq "NULL" || $term eq "" || ![$term isOutputSignal] } {
+      continue
+    }
+    set inst [$term getInst]
+    if { ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [[$inst getMaster] getName]] } {
+      lappend cells [list $inst $pin]
+    }
+  }
+  return $cells
+}
+
+# worst setup slack at SS through a pin, in the user's time unit
+proc setup_through { pin } {
+  set path_end [sta::find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if { $path_end eq {} } {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $path_end 0] slack]]
+}
+
+# Vt swap along the failing setup paths
+# Every ASAP7 flavor of a cell has the same footprint and pins, so a logic cell on a late path takes its SLVT
+# twin in place and no wire moves. Registers, clock gates and the clock tree keep their cells.
+set margin [sta::time_sta_ui [expr { $::env(ECO_SETUP_MARGIN) * 1e-9 }]]
+set swapped 0
+for { set round 0 } { $round < 20 } { incr round } {
+  set changed 0
+  set candidates {}
+  foreach path_end [sta::find_timing_paths -path_delay max -scenes slow -slack_max $margin \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    lappend candidates {*}[data_path_cells $path_end]
+  }
+  foreach cell $candidates {
+    set inst [lindex $cell 0]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem flavor] } {
+      continue
+    }
+    set twin [$db findMaster ${stem}SL]
+    if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+    incr changed
+  }
+  set worst [sta::time_ui_sta [sta::worst_slack -corner slow -max]]
+  utl::report [format "ECO: round %d, %d cells to SLVT, setup at SS %.4f ns" $round $changed [expr { $worst * 1e9 }]]
+  if { $changed == 0 || $worst >= $::env(ECO_SETUP_MARGIN) * 1e-9 } {
+    break
+  }
+}
+utl::report "ECO: $swapped cells swapped to SLVT"
+report_slack after
+
+# Vt swap along the early hold paths
+# With ECO_VT_HOLD = 1, the logic cells of a path that misses hold at either corner take the next slower
+# flavor (SLVT to LVT, LVT to RVT), again with no wire moved.
+set slower {SL L L R}
+if { [env_var_equals ECO_VT_HOLD 1] } {
+  set hold_margin [sta::time_sta_ui [expr { $::env(ECO_HOLD_MARGIN) * 1e-9 }]]
+  set setup_before [sta::worst_slack -corner slow -max]
+  # setup slack that a cell must keep to be slowed, since a slower flavor adds up to about 15 ps at SS
+  set setup_keep [expr { $margin + 15 }]
+  set slowed 0
+  for { set round 0 } { $round < 10 } { incr round } {
+    # The paths are freed by the next path search, so their cells are gathered before any is judged.
+    set candidates {}
+    foreach corner $::env(CORNERS) {
+      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                          -group_path_count 200 -endpoint_path_count 1] {
+        lappend candidates {*}[data_path_cells $path_end]
+      }
+    }
+    set changed 0
+    set seen {}
+    foreach cell $candidates {
+      lassign $cell inst pin
+      if { [dict exists $seen $inst] } {
+        continue
+      }
+      dict set seen $inst 1
+      set master [$inst getMaster]
+      set name [$master getName]
+      if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavor] } {
+        continue
+      }
+      set twin [$db findMaster $stem[dict get $slower $flavor]]
+      if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+        continue
+      }
+      # a cell that also carries a late path keeps its flavor
+      if { [setup_through $pin] < $setup_keep } {
+        continue
+      }
+      $inst swapMaster $twin
+      incr slowed
+      incr changed
+    }
+    set worst_hold [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }]
+    utl::report [format "ECO: round %d, %d cells to a slower flavor, hold %.4f ns" $round $changed \
+      [expr { [sta::time_ui_sta $worst_hold] * 1e9 }]]
+    if { $changed == 0 || $worst_hold >= $hold_margin } {
+      break
+    }
+  }
+  utl::report "ECO: $slowed cells swapped to a slower flavor"
+  report_slack "after hold"
+  set setup_after [sta::worst_slack -corner slow -max]
+  if { $setup_after < 0 && $setup_after < $setup_before } {
+    error [format "ECO: the hold swaps left setup at SS at %.4f ns" [expr { [sta::time_ui_sta $setup_after] * 1e9 }]]
+  }
+}
+
+set hold [sta::time_ui_sta [sta::worst_slack -corner fast -min]]
+if { $hold < 0 } {
+  error [format "ECO: the swaps left hold at FF at %.4f ns" [expr { $hold * 1e9 }]]
+}
+
+unset_case_analysis [get_ports scan_en]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
