@@ -446,5 +446,97 @@ into the flow.
      - 0.088 ns
      - 0 pins
 
-The views of route 5b were not compared with the flat netlist, the top was not built on them, and the ECO
-stage was not run on route 5b.
+The views of route 5b were not compared with the flat netlist, and the top was not built on them.
+
+ECO stage and Vt swaps on route 5
+---------------------------------
+
+``make eco-dir_bank`` on route 5b stopped in its setup repair with the same GRT-0703 that had stopped the
+tracker's and the top's ECO stages:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 216 GRT-0703
+
+With the global router left off during the repair and run in full afterwards (``ECO_GLOBAL_ROUTE_dir_bank =
+full`` in ``flow/eco.mk``) the repair went through. It added 14 cells, resized 29 and removed 5, and 103
+nets changed. The router also took up the wires of 524 nets that have a pin cut by a gcell line with no M3
+track beside it (see the tracker's record, section Pin access in the ECO route), and detailed routing ended
+clean. The stage's own reads of the result, one corner a session:
+
+.. code-block:: text
+
+   eco_slow slow setup with scan_en at 0: wns 0.0254 ns, 0 failing endpoints
+   eco_fast fast hold: wns 0.0068 ns, tns 0.0000 ns, 0 failing endpoints
+
+The whole sign-off run on the ECO layout (``signoff run signoff/dir_bank.toml -j 4 --record``) passed every
+check but slack. Setup now passed, and hold at SS missed on two scan input paths:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.004806 ns (at least 0), scan_in[7] to read_data[132]$_DFF_P_/SI; 2 of 6944 endpoints miss
+
+Each path is the port, its BUFx2 in SLVT and the first flop of the chain, which lies in the late data branch
+(0.336 ns of clock latency against the reference register's 0.309 ns). The ECO's own read had put SS hold at
++1.2 ps. A session that reads the ECO layout with the flow's extracted SPEF of that layout gives -5.3 ps,
+as sign-off does.
+
+``make vt-dir_bank`` (``flow/scripts/eco_vt.tcl`` with ``ECO_VT_HOLD = 1``, flow variant ``vt``) then swaps
+the logic cells of every path under 12 ps of hold slack to the next slower flavor, in place, and keeps the
+flavor of any cell that carries a setup path with less than 40 ps of slack. No wire moves, so the stage ends
+with the flow's final report and GDS. Ten cells changed in two rounds:
+
+.. code-block:: text
+
+   ECO: round 0, 8 cells to a slower flavor, hold -0.0004 ns
+   ECO: round 1, 2 cells to a slower flavor, hold 0.0073 ns
+   ECO after hold: slow max wns 0.0245 ns
+   ECO after hold: slow min wns 0.0083 ns
+   ECO after hold: fast min wns 0.0073 ns
+
+A first version of the swap also took cells of the launching clock's tree, since a path lists its pins from
+the endpoint back. Its check of setup after the swaps stopped it (setup at SS -15.6 ps). The script now starts
+each path after the last register output or port, and judges each cell by the setup slack through it.
+
+The whole sign-off run on the ``vt`` layout (``make abstract-dir_bank``, ``make clock-dir_bank
+CLOCK_STAGE=6_final CLOCK_VARIANT=vt``, then ``signoff run signoff/dir_bank.toml -j 4 --record``, with
+``bank_variant = "vt"`` in ``signoff/partitions.toml``) passes every check:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 323 s
+   PASS  clocks       15 of 15 items passed, 518 s
+   SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - port skew
+     - verdict
+   * - route 5b
+     - -0.023 ns
+     - not failing
+     - +0.007 ns
+     - 0.039 ns
+     - FAIL (slack)
+   * - route 5b with the ECO stage
+     - +0.025 ns
+     - -0.005 ns, 2 endpoints
+     - +0.007 ns
+     - not read
+     - FAIL (slack)
+   * - route 5b with the ECO stage and the vt stage
+     - +0.025 ns
+     - +0.009 ns
+     - +0.007 ns
+     - 0.041 ns
+     - PASS
+
+The passing run also gives 17,281 placed cells in 2,768 um2, 23.7 mW, 0.24% of IR drop and 332 ps of mean
+clock latency with 88 ps of register spread at SS.
+

@@ -331,9 +331,34 @@ at 2 and 3 threads, then ``make report-dir_top REPORT_STAGE=5_1_grt FLOW_VARIANT
 
 Global routing of the last run converged with no overflow after ten extra iterations (M6 12.8%, M7 5.6%), and
 no pin broke the capacitance limit. Route 1's sign-off missed hold by 1.4 ps with
-margins of 0.01 and 0.02 ps, so the final run can be signed off from its own final stage without an ECO.
+margins of 0.01 and 0.02 ps, and with the 10 ps margin the next run is expected to meet hold from its own final
+stage without an ECO.
 If an ECO is still needed, ``flow/scripts/eco.tcl`` needs the lookup above, and GRT-0703 remains a risk at the
 top.
+
+Route 3
+-------
+
+Route 3 rebuilt the top from synthesis with ``make dir_top-finish NUM_CORES=4`` in a fresh clone, whose
+``build/`` held only links to the partitions' work folders, so every top script came from the repository.
+Synthesis ran at commit 266b195 and the later stages at 2b6b38a, which differs from it only in the bank's
+files. The clone's ECO files were later replaced by those of the bank's ECO stage, which the top does not
+read. It was built on the partitions' ``base`` stages (bank route 5 and tracker run 6, before their ECO and Vt
+stages) with the grid, the buffers on tied partition outputs and the margins described above. Read at
+global route (``make report-dir_top REPORT_STAGE=5_1_grt``):
+
+.. code-block:: text
+
+   slow setup wns 0.155 ns, tns 0.000 ns
+   slow hold wns 0.025 ns, tns 0.000 ns
+   fast setup wns 0.367 ns, tns 0.000 ns
+   fast hold wns 0.010 ns, tns 0.000 ns
+   cells 9970, cell area 1535.9 um2, macro area 72246.3 um2, utilization 84.9%
+
+Global routing left no overflow (11.93% of the resources used). Detailed routing on 4 threads had 7,397
+markers after its first iteration and 5,014 at 40% of its second, and it was stopped there, so route 3 has no
+GDS and no sign-off run. The top has not yet been built on the partitions' final stages (bank ``vt``, tracker
+``eco``), which ``signoff/partitions.toml`` names.
 
 Layout picture
 --------------

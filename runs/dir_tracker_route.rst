@@ -301,8 +301,65 @@ ECO stage on run 6
 segmentation fault in the global router's database callback (``grt::GlobalRouter::addDirtyNet``, reached from
 ``dbInst::swapMaster`` in a Vt swap), although the global router had not been started in that session. The
 same step with the incremental global router stopped with
-``RSZ-0074 Failed to build tree from global routes for pin 'fill_data_q\[3\]\[25\]$_DFF_P_/QN'``. No ECO
-layout of run 6 exists, and sign-off reads ``base``.
+``RSZ-0074 Failed to build tree from global routes for pin 'fill_data_q\[3\]\[25\]$_DFF_P_/QN'``.
+
+Vt swaps on run 6
+-----------------
+
+Both misses lie on paths whose logic is mostly LVT and RVT, so the tracker's ECO stage now swaps the logic
+cells of every setup path under 25 ps at SS to their SLVT twins in place (``ECO_SCRIPT_dir_tracker =
+eco_vt.tcl`` in ``flow/eco.mk``). Every ASAP7 flavor of a cell has the same footprint and pins, so no wire
+moves and the stage ends with the flow's final report and GDS. Registers, clock gates and the clock tree keep
+their cells.
+
+A first version of the swap changed 96 cells and read setup at SS from -10.9 ps to +10.4 ps, and +6.9 ps
+after the flow extracted the result again, with hold at FF at +5.3 ps. Its whole sign-off run passed slack in
+every mode and corner; only the pending row of the setup miss, which nothing failed any more, and the mutants
+were left. That version walked every pin of a path, and a path lists its pins from the endpoint back to the
+launching clock, so clock tree delay buffers could be swapped too. The script now starts each path after the
+last register output or port, and the tracker's ECO stage was run again with it.
+
+The committed script changed 15 cells in one round (``make eco-dir_tracker NUM_CORES=3``) and again read
+setup at SS at +10.4 ps, hold at FF at +5.5 ps:
+
+.. code-block:: text
+
+   ECO: round 0, 15 cells to SLVT, setup at SS 0.0104 ns
+   ECO after: slow max wns 0.0104 ns
+   ECO after: fast min wns 0.0055 ns
+
+Its views, clock report and whole sign-off run (``make abstract-dir_tracker``, ``make clock-dir_tracker
+CLOCK_STAGE=6_final CLOCK_VARIANT=eco``, ``signoff run signoff/dir_tracker.toml -j 5 --record``, with
+``tracker_variant = "eco"`` in ``signoff/partitions.toml``) leave only the mutants open:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 588 s
+   OPEN  mutants      1 of 2 items passed, 1220 s
+   SIGNOFF OPEN dir_tracker (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+     - verdict
+   * - run 5
+     - -0.027 ns
+     - -0.003 ns
+     - FAIL
+   * - run 6
+     - -0.011 ns
+     - +0.005 ns
+     - FAIL (slack)
+   * - run 6 with the Vt-swap ECO
+     - +0.009 ns
+     - +0.005 ns
+     - OPEN (mutants)
+
+The run also gives 39,831 placed cells in 5,734 um2, 12.9 mW, 0.66% of IR drop, 254 ps of mean clock latency
+with 49 ps of register spread, and 29 ps of port skew at SS.
 
 The incremental global router had stopped the setup repair on a copy of the run 5 database too, with
 GRT-0703, once the scan ports carried their new budgets. Without it (``ECO_GLOBAL_ROUTE = full`` in

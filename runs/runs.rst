@@ -307,3 +307,102 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 1,451 um2 (top cells)
      - 84.8% (partitions included)
      - ``dir_top_route.rst``
+   * - dir_bank
+     - route 5a (gate copies in the SRAM channels, margins of 15 ps setup and 10 ps hold)
+     - GDS, sign-off
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - ``dir_bank_route.rst`` (failed structure: the port's scan net driven by the new buffer)
+   * - dir_bank
+     - route 5 (5a with the scan input buffer fixed, SRAM clock pins buffered)
+     - GDS, sign-off
+     - -0.023 ns
+     - -0.074 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 2,766 um2
+     - 56.1%
+     - ``dir_bank_route.rst``
+   * - dir_bank
+     - route 5 with the ECO stage (global route in full after the repair)
+     - GDS, sign-off
+     - +0.025 ns
+     - 0.000 ns
+     - +0.007 ns (-0.005 ns at SS)
+     - 0
+     - 0
+     - not read
+     - not read
+     - ``dir_bank_route.rst``
+   * - dir_bank
+     - route 5 with the ECO and vt stages (10 cells to a slower flavor)
+     - GDS, SIGNOFF PASS
+     - +0.025 ns
+     - 0.000 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 2,768 um2
+     - 56.1%
+     - ``dir_bank_route.rst``
+   * - dir_tracker
+     - 6 (push_q copies, margins, 30% slew margin at global route)
+     - GDS, sign-off
+     - -0.011 ns
+     - -0.019 ns
+     - +0.005 ns
+     - 0
+     - 0
+     - 5,734 um2
+     - 59.7%
+     - ``dir_tracker_route.rst``
+   * - dir_tracker
+     - 6 with the first version of the Vt-swap ECO (96 cells to SLVT)
+     - GDS, sign-off, stopped before its end
+     - passed
+     - passed
+     - passed
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``dir_tracker_route.rst``
+   * - dir_top
+     - route 2 (interim grid, never signed off)
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_route.rst``
+   * - dir_top
+     - route 3 (final grid and margins, on the partitions' base stages, from a fresh clone)
+     - global route; detailed routing stopped in its second iteration
+     - +0.155 ns
+     - 0.000 ns
+     - +0.010 ns
+     - 0
+     - not run
+     - 1,536 um2 (top cells)
+     - 84.9% (partitions included)
+     - ``dir_top_route.rst``
+   * - dir_tracker
+     - 6 with the Vt-swap ECO (15 cells to SLVT)
+     - GDS, SIGNOFF OPEN (mutants)
+     - +0.009 ns
+     - 0.000 ns
+     - +0.005 ns
+     - 0
+     - 0
+     - 5,734 um2
+     - 59.2%
+     - ``dir_tracker_route.rst``

@@ -2,18 +2,18 @@ name,figure,value
 dir_bank,bench_host_req_per_kcycle,1000
 dir_bank,bench_m2s_latency_cycles,10
 dir_bank,bench_mbist_cycles,2911
-dir_bank,cell_area_um2,2766.09
+dir_bank,cell_area_um2,2768.48
 dir_bank,core_area_um2,14941
 dir_bank,die_area_um2,15473.9
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,5
-dir_bank,hold_slack_ns,0.006828
+dir_bank,hold_slack_ns,0.007287
 dir_bank,period_ns,1.176
-dir_bank,power_mw,23.7376
-dir_bank,setup_slack_ns,-0.022852
+dir_bank,power_mw,23.7391
+dir_bank,setup_slack_ns,0.025418
 dir_bank,synth_cells,13677
 dir_bank,timed_endpoints,21356
-dir_bank,wire_length_um,144417
+dir_bank,wire_length_um,144144
 dir_top,bench_host_req_per_kcycle,1000
 dir_top,bench_m2s_latency_cycles,10
 dir_top,bench_mbist_cycles,2911
@@ -40,8 +40,8 @@ dir_tracker,excepted_endpoints,0
 dir_tracker,exceptions,5
 dir_tracker,hold_slack_ns,0.005486
 dir_tracker,period_ns,1.176
-dir_tracker,power_mw,12.9222
-dir_tracker,setup_slack_ns,-0.010877
+dir_tracker,power_mw,12.9225
+dir_tracker,setup_slack_ns,0.008805
 dir_tracker,synth_cells,34829
 dir_tracker,timed_endpoints,40462
 dir_tracker,wire_length_um,265476

@@ -2,46 +2,47 @@
 
 Johnstone-Dir is the coherence directory between the home agent and the CXL controller of one x16 port of a server processor. It records which of 32 host core clusters may hold each line of the expander's host-managed (HDM-H) memory, answers the home agent with the clusters to snoop, and reads and writes the device's meta-state with CXL.mem M2S requests. Four directory banks, each a hardened partition with four SRAMs, a tracker partition with two SRAMs and a small top are built in ASAP7 for 850 MHz, with memory BIST over a 200 MHz register ring and full scan.
 
-![dir_top routed, route 1](runs/dir_top_final.png)
+![dir_top, merged GDS of route 2](runs/dir_top_final.png)
 
-The strip above is the routed top (route 1 in `runs/runs.rst`): u_bank0, u_bank1, the hub with the top's own logic north of u_tracker, u_bank2 and u_bank3.
+The strip above is the merged GDS of the top's route 2 (`runs/dir_top_route.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange. Route 2 was built on earlier partition stages than the final ones.
 
 ## Status
 
-Every level has been taken through scan stitching, clock trees, routing and GDS, and each has had a whole `signoff run`. The design is not signed off: the items that each run left open stand in `signoff/pending` with their figures, and the run records in `runs/` give the reports.
-
-The RTL is frozen at commit `7527798`, the last commit that changed `rtl/`. A later RTL change needs a reason from a report, a review or a failing test. At 53% starting utilization the frozen netlists give a die of 663.552 x 131.76 um (87,430 um2): bank cores of 125.766 x 118.8 um, a tracker core of 104.328 x 95.04 um and a hub as wide as the tracker, in one row with 8.64 um channels and 5.4 um margins.
-
-Each figure below names the run that made it (runs are listed in `runs/runs.rst`, and their records are in `runs/`).
+The design is not signed off. `dir_bank` gives SIGNOFF PASS on its final stage. `dir_tracker` gives SIGNOFF OPEN, with only its mutant bar open (25 of 30 against 85%). No top has yet been built on the partitions' final stages, so `dir_top` has no sign-off run of its final form, and `make signoff` has not been run end to end. The open items stand in `signoff/pending` with their figures. The partitions' figures below come from commit `fe94856` and the runs named in each row (`runs/runs.rst`, with a record of each run in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | host requests per 1,000 cycles, interleaved | 1,000 | 1,000 | bench `+test=workload` |
 | miss to M2S request, register stages | at most 12 | 10 | bench `+test=latency` |
-| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL), 2,870 (final netlists, 18 of 18 pass) | bench `+test=mbist`, `make check-mbist` |
-| setup at SS, routed, every mode | no negative slack | bank +0.002 ns, tracker -0.027 ns, top +0.077 ns | bank route 4 with ECO, tracker run 5, top route 1; whole sign-off runs |
-| hold at FF, routed, every mode | no negative slack | bank +0.004 ns, tracker -0.003 ns, top -0.001 ns | as above |
-| static IR drop, partition / top | 1.0% / 2.0% | bank 0.32%, tracker 0.66%, top 0.89% from 26 bumps | as above |
-| DRC and LVS | clean | bank and tracker clean; top LVS clean, DRC fails in its own grid | as above |
+| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL), 2,870 on scan-inserted netlists with 18 of 18 passing | bench `+test=mbist`; `make handoff-tables` on bank route 4 with ECO, tracker run 5 and top route 2 (`doc/mbist_run.inc`) |
+| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.009 ns, top +0.077 ns | bank route 5 with its ECO and vt stages, tracker run 6 with its ECO stage, top route 1; whole sign-off runs |
+| hold at SS and FF, routed, every mode | no negative slack | bank +0.007 ns, tracker +0.005 ns, top -0.001 ns | as above |
+| port skew at the partitions' port registers | within the limit | bank 0.041 ns, tracker 0.029 ns | sign-off runs above |
+| flat timing across both levels, extracted parasitics | no negative slack | setup -73.8 ps (func, scan input into u_bank0), hold -6.6 ps (shift, FF) | `make flat-timing` on bank route 4 with ECO, tracker run 5, top route 1; not run again since |
+| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 0.89% from 26 bumps (bank power not counted in that run) | whole sign-off runs above |
+| DRC and LVS | clean | bank and tracker clean; top LVS clean, DRC failed in route 1's grid, which has since been redrawn (no routed top checked) | whole sign-off runs above, `runs/dir_top_route.rst` |
+| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given | sign-off `goals` |
 | starting utilization | 53% | bank 53.1%, tracker 52.6%, top hub 53.0% | `scripts/check_floorplan.py` on the placement runs |
-| scan chains | at most 250 flops | 92 chains, longest 239 flops, each shifted | `make check-scan` on the sign-off runs' final netlists |
-| SLVT share | at most 28% of cells | 11.1% of 115,815 cells | `make check-vt-share` on the final netlists |
-| cells at first synthesis, bank (WAYS = 8) | about 23,000 | 13,683 | `runs/dir_bank_synthesis.rst` |
-| cells at first synthesis, tracker | about 19,000 | 35,002 | `runs/dir_tracker_placement.rst` |
-| cells at first synthesis, top's own logic | about 11,000 | 7,270 | `runs/dir_top_placement.rst` |
-| bench coverage, lines / branches | 90% / 90% | top 99.70% / 98.77%, bank 99.04% / 97.96%, tracker 99.32% / 97.81% | `make coverage`, sign-off runs |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 24 of 30 / 15 of 20 | `make mutants`, sign-off runs |
+| scan chains | at most 250 flops | 92 chains, 183 to 239 flops, each shifted | `make check-scan` on route 1's netlists; `doc/scan_chains.inc` |
+| SLVT share | at most 28% of cells | 11.1% of 115,815 cells | `make check-vt-share` on route 1's netlists |
+| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,683 / 35,002 / 7,270 | `runs/dir_bank_synthesis.rst`, `runs/dir_tracker_placement.rst`, `runs/dir_top_placement.rst` |
+| bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.32% / 97.81% | `make coverage`, sign-off runs |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | `make mutants`, sign-off runs |
 
 WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 41% under its cell estimate at that setting, and its size is reported as measured rather than padded. The tracker is about twice its estimate, mostly in its four eight-deep message queues.
 
-Open items, each in `signoff/pending` with its figure:
+The RTL was frozen at commit `7527798`. One change followed, at `3aecdf6`, with a timing report as its reason: the tracker's `push_q` drove 81 loads into the enables of the line clock gates, which are clocked about 100 ps before the registers, and four kept register copies now share that load. At 53% starting utilization the frozen netlists give a die of 663.552 x 131.76 um (87,430 um2): bank cores of 125.766 x 118.8 um, a tracker core of 104.328 x 95.04 um and a hub as wide as the tracker, in one row with 8.64 um channels and 5.4 um margins.
 
-- dir_bank: the port skew of two late data registers (65 ps against 58.8 ps).
-- dir_tracker: setup (-27 ps), hold (-2.7 ps), slew on 24 scan-enable pins, three unbuffered scan inputs, and mutants (24 of 30 against 85%). Its ECO stage stopped on pin access (DRT-1231) and is not in its sign-off run.
-- dir_top: hold (-1.4 ps) and slew (7 pins), since its ECO stage stops in the setup repair (GRT-0703), DRC in its own power grid (M6 strap width and M6 to M7 via spacing, which need a run from the floorplan), and levels, since the top was built on the partitions' views from before their ECO stage.
-- Flat timing across both levels (`make flat-timing`) fails setup by 74 ps on scan input paths into u_bank0 in the functional modes, where the hold buffers of both levels add up, and hold by up to 6.6 ps at FF (the tracker's scan paths, and the M2S credit input in shift mode). It is listed in `runs/dir_top_route.rst`.
+Closed since the first full pass: the bank's port skew (gate copies in the SRAM channels), the bank's setup and hold (ECO stage and Vt swaps), the tracker's hold, slew and port buffers (margins in the flow), the tracker's setup (register copies of `push_q` and a Vt-swap ECO), the top's grid redrawn to the deck's rules (no marker on M6 to M9 or V5 to V8 in the kit's deck run on its floorplan), one source for the partitions' flow variants (`signoff/partitions.toml`), the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
 
-Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro. `make signoff` rebuilds every level from a clean checkout and runs every check, but it has not been run end to end in one go: the results above come from the stages run one at a time, as `runs/` records.
+Open, each in `signoff/pending` with its figure:
+
+- dir_tracker: mutants, 25 of 30 against 85%; the survivors are argued unobservable in `doc/verification.rst`.
+- dir_top: no run on the partitions' final stages. Route 3, on the partitions' earlier stages, met setup (+155 ps) and hold (+10 ps at FF) at global route with no overflow, and its detailed routing was stopped unfinished. The rows of route 1 (hold, slew, the grid's DRC and levels) stay until a routed top is judged.
+- Flat timing across both levels, which needs that top.
+- The ECO stage's incremental global route stops in setup repair with GRT-0703 at every level; the bank's ECO routes globally in full after the repair instead, and the tracker's ECO swaps Vt flavors only.
+
+Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
 
 ## Using it
 
@@ -54,8 +55,11 @@ The tools come with the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME
 | `make place` | every level through placement, partitions first |
 | `make dir_bank-<stage>` | any flow stage of one level (also `dir_tracker-`, `dir_top-`) |
 | `make eco-dir_bank` | the ECO stage on one routed level (also `eco-dir_tracker`, `eco-dir_top`), in the flow variant eco |
+| `make vt-dir_bank` | Vt swaps on a level's ECO layout, in the flow variant vt, with no wire moved |
 | `make checks` | the project's own checks on the final netlists: scan shift, MBIST, four-state reset, SLVT share and flat timing with extracted parasitics |
-| `make signoff` | every level to GDS, the ECO stage of the bank, the partitions' views, a whole `signoff run` of each level and `make checks` |
+| `make signoff` | every level to GDS, each partition's ECO and vt stages as `signoff/partitions.toml` names them, the partitions' views, a whole `signoff run` of each level, `make checks` and `make handoff` |
+| `make handoff` | the hand-off views of every level from the databases that the sign-off runs judged, each read back, and the generated tables of `doc/` |
+| `make prove-payload-bit` | the equivalence proof of tracker mutant 6, with a bad input for each step (in CI) |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 
