@@ -21,7 +21,7 @@ The design is not signed off. `dir_bank` gives SIGNOFF PASS on its final stage. 
 | flat timing across both levels, extracted parasitics | no negative slack | setup -73.8 ps (func, scan input into u_bank0), hold -6.6 ps (shift, FF) | `make flat-timing` on bank route 4 with ECO, tracker run 5, top route 1; not run again since |
 | static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 0.89% from 26 bumps (bank power not counted in that run) | whole sign-off runs above |
 | DRC and LVS | clean | bank and tracker clean; top LVS clean, DRC failed in route 1's grid, which has since been redrawn (no routed top checked) | whole sign-off runs above, `runs/dir_top_route.rst` |
-| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given | sign-off `goals` |
+| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given; the bank's and the tracker's `goals` pass, the top's is not yet judged | sign-off runs above |
 | starting utilization | 53% | bank 53.1%, tracker 52.6%, top hub 53.0% | `scripts/check_floorplan.py` on the placement runs |
 | scan chains | at most 250 flops | 92 chains, 183 to 239 flops, each shifted | `make check-scan` on route 1's netlists; `doc/scan_chains.inc` |
 | SLVT share | at most 28% of cells | 11.1% of 115,815 cells | `make check-vt-share` on route 1's netlists |
