@@ -355,9 +355,19 @@ global route (``make report-dir_top REPORT_STAGE=5_1_grt``):
    fast hold wns 0.010 ns, tns 0.000 ns
    cells 9970, cell area 1535.9 um2, macro area 72246.3 um2, utilization 84.9%
 
-Global routing left no overflow (11.93% of the resources used). Detailed routing on 4 threads had 7,397
-markers after its first iteration and 5,014 at 40% of its second, and it was stopped there, so route 3 has no
-GDS and no sign-off run. The top has not yet been built on the partitions' final stages (bank ``vt``, tracker
+Global routing left no overflow (11.93% of the resources used). Detailed routing on 4 threads ended with no
+violation after five iterations in 77 minutes, and the flow wrote the merged GDS:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7397.
+   [INFO DRT-0199]   Number of violations = 1146.
+   [INFO DRT-0199]   Number of violations = 646.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 0.
+
+So the top rebuilds from the repository alone. No sign-off run was made on route 3, so its routed timing,
+DRC in the new grid and IR drop are not yet known. The top has not yet been built on the partitions' final stages (bank ``vt``, tracker
 ``eco``), which ``signoff/partitions.toml`` names.
 
 Layout picture
@@ -365,8 +375,8 @@ Layout picture
 
 ``flow/scripts/gds_picture.py`` draws the top from its merged GDS with KLayout. Fill, decap and tap cells are
 left out, the top's own cells are drawn over the partitions' in a colour of their own, and the SRAMs, which
-have no layout in the kit, are drawn from the sizes in their LEFs. The picture above came from route 2's
-``6_final.gds`` (1,200 x 238 pixels, 17 KB):
+have no layout in the kit, are drawn from the sizes in their LEFs. The picture above came from route 3's
+``6_final.gds`` (1,200 x 238 pixels, 17 KB), with the same command as for route 2's:
 
 .. code-block:: text
 
@@ -374,4 +384,4 @@ have no layout in the kit, are drawn from the sizes in their LEFs. The picture a
      -rd width=1200 -rd lefs="$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef $FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef" \
      -rd blocks="dir_bank dir_tracker" -r flow/scripts/gds_picture.py
 
-The final picture is to be drawn the same way from the final run's GDS.
+The picture of the final top is to be drawn the same way from its GDS.

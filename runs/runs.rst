@@ -385,8 +385,8 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - ``dir_top_route.rst``
    * - dir_top
-     - route 3 (final grid and margins, on the partitions' base stages, from a fresh clone)
-     - global route; detailed routing stopped in its second iteration
+     - route 3 (final grid and margins, on the partitions' base stages, from a fresh clone; timing read at global route)
+     - GDS (0 router markers after 5 iterations), no sign-off run
      - +0.155 ns
      - 0.000 ns
      - +0.010 ns

@@ -2,9 +2,9 @@
 
 Johnstone-Dir is the coherence directory between the home agent and the CXL controller of one x16 port of a server processor. It records which of 32 host core clusters may hold each line of the expander's host-managed (HDM-H) memory, answers the home agent with the clusters to snoop, and reads and writes the device's meta-state with CXL.mem M2S requests. Four directory banks, each a hardened partition with four SRAMs, a tracker partition with two SRAMs and a small top are built in ASAP7 for 850 MHz, with memory BIST over a 200 MHz register ring and full scan.
 
-![dir_top, merged GDS of route 2](runs/dir_top_final.png)
+![dir_top, merged GDS of route 3](runs/dir_top_final.png)
 
-The strip above is the merged GDS of the top's route 2 (`runs/dir_top_route.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange. Route 2 was built on earlier partition stages than the final ones.
+The strip above is the merged GDS of the top's route 3 (`runs/dir_top_route.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange. Route 3 was built on the partitions' stages before their ECO and vt stages.
 
 ## Status
 
@@ -38,7 +38,7 @@ Closed since the first full pass: the bank's port skew (gate copies in the SRAM 
 Open, each in `signoff/pending` with its figure:
 
 - dir_tracker: mutants, 25 of 30 against 85%; the survivors are argued unobservable in `doc/verification.rst`.
-- dir_top: no run on the partitions' final stages. Route 3, on the partitions' earlier stages, met setup (+155 ps) and hold (+10 ps at FF) at global route with no overflow, and its detailed routing was stopped unfinished. The rows of route 1 (hold, slew, the grid's DRC and levels) stay until a routed top is judged.
+- dir_top: no run on the partitions' final stages. Route 3, rebuilt from a fresh clone on the partitions' earlier stages, met setup (+155 ps) and hold (+10 ps at FF) at global route with no overflow and routed clean to GDS, but has no sign-off run. The rows of route 1 (hold, slew, the grid's DRC and levels) stay until a routed top is judged.
 - Flat timing across both levels, which needs that top.
 - The ECO stage's incremental global route stops in setup repair with GRT-0703 at every level; the bank's ECO routes globally in full after the repair instead, and the tracker's ECO swaps Vt flavors only.
 
