@@ -56,3 +56,21 @@ Each gate was seen to fail once:
    FAIL facing pair: g_sram\[0\].u_sram.u_macro R0 and g_sram\[1\].u_sram.u_macro R0, pins west and west, column 10.7 um
    FAIL srams fixed: PLACED, FIRM, FIRM, FIRM
    FAIL dir_bank: 3 targets missed
+
+CI dry runs of the closure work
+-------------------------------
+
+``.ci/run`` on a clean clone with an empty HOME, run beside other flow runs on the same machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+     - wall time
+   * - 266b195 (bench cases, ``prove-payload-bit`` in the test list)
+     - 10 passed, 0 failed
+     - 20 min 4 s
+   * - fe94856 (Vt-swap stage, partition variants from ``signoff/partitions.toml``)
+     - 10 passed, 0 failed
+     - 22 min 52 s

@@ -406,3 +406,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 5,734 um2
      - 59.2%
      - ``dir_tracker_route.rst``
+   * - dir_bank
+     - CI dry runs at 266b195 and fe94856 (``.ci/run`` on a clean clone)
+     - placed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - not read
+     - ``ci_checks.rst`` (10 passed, 0 failed each)

@@ -8,7 +8,7 @@ The strip above is the merged GDS of the top's route 3 (`runs/dir_top_route.rst`
 
 ## Status
 
-The design is not signed off. `dir_bank` gives SIGNOFF PASS on its final stage. `dir_tracker` gives SIGNOFF OPEN, with only its mutant bar open (25 of 30 against 85%). No top has yet been built on the partitions' final stages, so `dir_top` has no sign-off run of its final form, and `make signoff` has not been run end to end. The open items stand in `signoff/pending` with their figures. The partitions' figures below come from commit `fe94856` and the runs named in each row (`runs/runs.rst`, with a record of each run in `runs/`).
+The design is not signed off. `dir_bank` gives SIGNOFF PASS on its final stage. `dir_tracker` gives SIGNOFF OPEN, with only its mutant bar open (25 of 30 against 85%). No top has yet been built on the partitions' final stages, so `dir_top` has no sign-off run of its final form, and `make signoff` has not been run end to end. The open items stand in `signoff/pending` with their figures. The partitions' figures below come from commit `fe94856`, the top's routed figures from route 1 at commit `61da8ae` (on older partition views), route 3's from commits `266b195` (synthesis) and `2b6b38a`, and every row names its run (`runs/runs.rst`, with a record of each run in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,8 +38,8 @@ Closed since the first full pass: the bank's port skew (gate copies in the SRAM 
 Open, each in `signoff/pending` with its figure:
 
 - dir_tracker: mutants, 25 of 30 against 85%; the survivors are argued unobservable in `doc/verification.rst`.
-- dir_top: no run on the partitions' final stages. Route 3, rebuilt from a fresh clone on the partitions' earlier stages, met setup (+155 ps) and hold (+10 ps at FF) at global route with no overflow and routed clean to GDS, but has no sign-off run. The rows of route 1 (hold, slew, the grid's DRC and levels) stay until a routed top is judged.
-- Flat timing across both levels, which needs that top.
+- dir_top: no run on the partitions' final stages; the hold (-1.4 ps at FF), slew (7 pins up to 0.371 ns), grid DRC and levels rows are route 1's (commit `61da8ae`). Route 3, rebuilt from a fresh clone on the partitions' earlier stages, met setup (+155 ps) and hold (+10 ps at FF) at global route with no overflow and routed clean to GDS, but has no sign-off run. The rows of route 1 (hold, slew, the grid's DRC and levels) stay until a routed top is judged.
+- Flat timing across both levels, which needs that top: setup -73.8 ps and hold -6.6 ps from route 1's run, the last one made.
 - The ECO stage's incremental global route stops in setup repair with GRT-0703 at every level; the bank's ECO routes globally in full after the repair instead, and the tracker's ECO swaps Vt flavors only.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
