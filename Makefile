@@ -1,13 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Threads of each level's layout steps. Placement and detailed routing repeat exactly only at a fixed thread
+# count, so each level keeps the count that its judged layout was built with.
+NUM_CORES_dir_bank = 4
+NUM_CORES_dir_tracker = 7
+NUM_CORES_dir_top = 8
 LEVELS = dir_bank dir_tracker dir_top
 PARTITIONS = dir_bank dir_tracker
 
 # The platform assigns DONT_USE_CELLS outright, so the list only holds when given on make's command line.
 # DFFHQx4 is added because it has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+# ORFS runs one step at a time (-j1), also under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# the same at a level's own thread count
+orfs_level = $(ORFS) NUM_CORES=$(NUM_CORES_$(1))
 
 # PARTITION_VARIANT_dir_bank and _dir_tracker, the flow variants that the partitions' own sign-off runs judge
 include flow/dir_top/partitions.mk
@@ -19,7 +27,7 @@ all: place
 # any ORFS target of one level, for example make dir_bank-place or make dir_tracker-do-3_3_place_gp
 define level_rules
 $(1)-%:
-	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk $$*
+	$$(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk $$*
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -42,22 +50,43 @@ include flow/eco.mk
 
 # every level from a clean checkout to GDS, each partition's ECO and Vt stages as signoff/partitions.toml names
 # its variant, the partitions' views, a whole sign-off run of every level, the project's own checks on the final
-# netlists and the hand-off views
-.PHONY: signoff
+# netlists and the hand-off views. Under make -j3 the partitions are built side by side, and each partition's
+# sign-off run starts once its own layout is final, while the top is built; SIGNOFF_JOBS sets that.
+# A failed sign-off run does not stop the others, the checks or the hand-off, and the target fails at the end.
+SIGNOFF_JOBS ?= 3
+.PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) dir_bank-finish dir_tracker-finish
-	$(foreach block,$(PARTITIONS),$(if $(filter eco vt,$(PARTITION_VARIANT_$(block))),$(MAKE) eco-$(block) &&) \
-	  $(if $(filter vt,$(PARTITION_VARIANT_$(block))),$(MAKE) vt-$(block) &&)) true
-	$(MAKE) abstracts
-	$(MAKE) clock-dir_bank CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_bank)
-	$(MAKE) clock-dir_tracker CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_dir_tracker)
-	$(MAKE) dir_top-finish
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
-	done; \
+	mkdir -p build
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-levels || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+signoff-levels: $(addprefix judge-,$(LEVELS))
+
+# a partition's layout to its judged variant, then its views and clock report for the top
+define partition_final_rules
+.PHONY: final-$(1)
+final-$(1):
+	$(MAKE) $(1)-finish
+	$(if $(filter eco vt,$(PARTITION_VARIANT_$(1))),$(MAKE) eco-$(1))
+	$(if $(filter vt,$(PARTITION_VARIANT_$(1))),$(MAKE) vt-$(1))
+	$(MAKE) abstract-$(1)
+	$(MAKE) clock-$(1) CLOCK_STAGE=6_final CLOCK_VARIANT=$(PARTITION_VARIANT_$(1))
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call partition_final_rules,$(block))))
+
+.PHONY: final-dir_top
+final-dir_top: $(addprefix final-,$(PARTITIONS))
+	$(MAKE) dir_top-finish
+
+# a whole sign-off run of one level, at the level's thread count
+define judge_rules
+.PHONY: judge-$(1)
+judge-$(1): final-$(1)
+	signoff run signoff/$(1).toml -j $(NUM_CORES_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call judge_rules,$(level))))
 
 # partition views for the top
 # Each corner is written in a session of its own, because with several loaded the fast view

@@ -1,5 +1,5 @@
 # ECO of a routed level in the flow variant eco, for example make eco-dir_bank
-# The ORFS command and NUM_CORES are the Makefile's.
+# The ORFS command and each level's thread count are the Makefile's.
 ECO_LEVELS = dir_bank dir_tracker dir_top
 
 # timing is read one corner a session, as sign-off reads it
@@ -34,7 +34,7 @@ ECO_SCRIPT_dir_tracker = eco_vt.tcl
 # ECO_WORK_HOME moves a level's work folder, for example to a copy of its database
 eco_work = $(or $(ECO_WORK_HOME),$(CURDIR)/build/$(1))
 eco_results = $(call eco_work,$(1))/results/asap7/$(1)
-eco_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=eco
+eco_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=eco
 eco_read = $(call eco_orfs,$(1)) CORNERS=$(3) ECO_STEP=read ECO_INPUT=$(call eco_results,$(1))/$(2) \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_read_$(2)_$(3) run
 
@@ -63,7 +63,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # own read, so the swaps aim 12 ps above zero. No wire moves, so the stage ends with the flow's final report
 # and GDS.
 VT_HOLD_MARGIN = 0.012
-vt_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
+vt_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
 
 define vt_rules
 .PHONY: vt-$(1)
