@@ -131,6 +131,9 @@ The tracker's draw (``signoff run signoff/dir_tracker.toml --only mutants``) wit
    * - with the entry 30, line 0 and item M1 cases, RTL of commit 3aecdf6
      - 25 of 30
      - 16 of 20
+   * - the same RTL and bench, drawn again at commit 102fc78 (section Third attempt)
+     - 25 of 30
+     - 16 of 20
 
 Commit 3aecdf6 added copies of ``push_q``, which renumbered part of the draw, so mutants are named below by what they change as well as by number. The mutant that inverts bit 10 of the registered new-invalidate vector (28 before, 27 now) is caught by the miss on line 0, and the new mutant 93 (the third copy of ``push_q`` inverted where ``evict_held`` reads it) by the fill of line 0 on entry 16. The bar for all modules (26 of 30) is not met. These mutants survive:
 
@@ -140,22 +143,90 @@ Commit 3aecdf6 added copies of ``push_q``, which renumbered part of the draw, so
    * - mutant
      - why it survives
    * - 1, entry 14 left out of the pass arbiter's round-robin mask
-     - it only changes the order in which entries that wait together to hand over their eviction queues are served, that is the order of MemInvs for different lines, which the specification leaves free
+     - it only changes the order in which entries that wait together to hand over their eviction queues are served, that is the order of MemInvs for different lines, which the specification leaves free. No run of section Third attempt had two entries waiting together
    * - 6, a constant zero bit (26) of the payload SRAM's functional write data set to one
      - shown equivalent by ``scripts/proofs/payload_bit.sh``, in two steps, each of which also rejects a bad input (a host tag bit, and bit 26 inverted on the test write path). Yosys finds that payload read bits 45 to 22 reach no tracker output but ``mbist_pass[0]``, so the memory test's sequence does not depend on them either. A PDR proof (sby with ``abc pdr``, 15 s) then shows that bit 26 of an SRAM with the mutant and of one without agree at every compare of one memory test controller, under all inputs from a start of zeros. The sign-off tool's own proof of the whole tracker stays undecided, so the draw still counts the mutant as a survivor
    * - 14 and 29, a term of the ``owner_valid`` chain inverted and stuck at 1, 92, the head of an eviction list loaded by a later eviction too, and 103, the link of a later eviction inverted in ``slot_next``
-     - each changes only the second eviction on one entry's queue. An eviction joins the queue of the last pending entry of its line, and a line is S or E in its bank again only after a fill, whose FILL_DONE retires that entry before any later message of the bank, so a second eviction on one queue looks unreachable (an argument, not a proof)
+     - each changes only the second eviction on one entry's queue. An eviction joins the queue of the last pending entry of its line, and a line is S or E in its bank again only after a fill, whose FILL_DONE retires that entry before any later message of the bank, so a second eviction on one queue looks unreachable (an argument, not a proof). None of the 3,190 pushes of section Third attempt found its queue holding an eviction
    * - 23, drs_take of entry 20 removed from the priority between a DRS update and an eviction queue read of the entry's meta-state
-     - an entry waits for its DRS and for its eviction queue read in two different states, so both updates never fall in one cycle and no output changes (an argument, not a proof)
+     - the mutated netlist keeps the DRS update of entry 20 and drops it only from the enable of the eviction queue update, which then wins when both fall in one cycle. An entry waits for its DRS and for its eviction queue read in two different states, so both updates never fall in one cycle and no output changes (an argument, not a proof). In section Third attempt entry 20 took 1,629 DRS headers, and no entry had both updates in one cycle
    * - 96, the reset of the tracker's memory test compare pipeline lost
      - the pipeline shifts in zeros while ``running`` is reset, and compares count only while a test runs, which a ring write cannot start within three cycles of a reset
    * - 104, the tracker's test chip enable held high
      - it adds SRAM reads only while ``test_select`` is high and no element runs, and no output uses them
 
+Third attempt
+~~~~~~~~~~~~~
+
+The draw was run again at commit 102fc78 (``signoff run signoff/dir_tracker.toml --only mutants``), on the RTL and bench of the previous attempt, and caught 25 of 30 mutants over all modules and 16 of 20 in control logic, with the same survivors. Each survivor was then simulated against the unmutated tracker, in a simulation kept outside the repository. The bench was built on the draw's mutated netlist, each run was repeated with no mutant and with each survivor selected (1, 6, 14, 23 and 29, and the control survivors 92, 96, 103 and 104), and every output of ``dir_tracker`` was compared in every cycle, whether its valid was high or not. The comparison was seen to report a difference with mutant 0 selected, which the draw catches. A build of the RTL with counters on internal signals showed which conditions each stimulus reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - runs
+     - core cycles
+   * - the eleven runs of ``designs/dir_tracker.json``
+     - 11
+     - 67,654
+   * - the eleven tests with seeds 1 to 10
+     - 110
+     - 677,251
+   * - random traffic on one, two or four sets a bank with 10 to 14 tags and device latencies up to 300 cycles, alone and with a double-bit injection armed every 30 to 90 cycles, a core reset every 1,200 or 1,800 cycles, random credit returns and request gaps, and device stalls of 200 or 300 cycles (ten mixes, seeds 1 to 20)
+     - 200
+     - 1,186,154
+
+No output differed in any cycle for any survivor, and every run passed with and without each mutant, so no difference that :doc:`interface` forbids was found and no check or run was added. The counters give these figures (bench tests with seeds, then random traffic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - bench tests
+     - random traffic
+     - survivors
+   * - pushes onto an eviction queue
+     - 433
+     - 2,757
+     - 14, 29
+   * - of these, pushes onto a queue that already held an eviction
+     - 0
+     - 0
+     - 14, 29
+   * - of these, first pushes whose entry's old tail slot was then held by another queue, where mutant 29 rewrites that slot's link
+     - 297
+     - 681
+     - 29
+   * - cycles with two or more entries requesting the pass arbiter
+     - 0
+     - 0
+     - 1
+   * - NDR Cmp headers that retired an entry with a queued eviction
+     - 0
+     - 0
+     - 1
+   * - DRS headers taken by entry 20
+     - 960
+     - 669
+     - 23
+   * - cycles in which an entry's DRS update and eviction queue read coincide
+     - 0
+     - 0
+     - 23
+   * - decodes of a P way with a double-bit error
+     - 0
+     - 479
+     -
+
+A slot link that mutant 29 rewrites is used only when its queue holds a second eviction, so those 978 pushes changed no output. An entry enters the pass state from a FILL_DONE, at most one in a cycle, and is granted in the next cycle, because ``push_q`` is low after a cycle whose message was not a MISS. A second entry can wait with it only after an NDR Cmp that retires an entry with a queued eviction. That needs either a second eviction on one queue or an S or E victim whose line is pending, and the argument for mutants 14 and 29 rules out both. The bar for all modules stays unmet at 25 of 30.
+
+A first version of the random traffic ended with the bench's own wait, and one of its runs (the mix with every option, seed 16) failed on the unmutated RTL. Its last MemRd, whose P way had been evicted, had its DRS 30 cycles before the MemInv of the evicted line left. The bench had already found every request answered and the device idle for eight cycles, so ``STATUS`` read 0x9 and one device answer was left at the end. The RTL behaved as specified, and the bench's end-of-run wait is too short for such a MemInv. The random traffic was then ended with 200 more cycles and a second wait, and the figures above come from that version. No run of the bench ends with such a MemInv.
+
 Open points
 -----------
 
 - The tracker's mutant bar for all modules is not met (25 of 30).
+- The end-of-run check waits eight cycles after the last response and device answer, which a MemInv from an eviction queue can outlast (section Third attempt).
 - No run checks a miss in the cycle right after the MISS that evicted its line, with a MemInv entry allocated, nor a FILL_DONE in the cycle right after the MISS that queued the eviction of its P way. Both pairs act on one set, so a bank sends them at least six cycles apart, and only a delay in the tracker's input queue can bring them together. Mutants 27 and 93 of the tracker's draw change these paths and are caught through line 0 instead.
 - Control outputs are checked for unknown values only by the four-state Icarus run, since Verilator is two-state.
 - The gate-level bench (``gatesim``) has run only at the bank level.

@@ -74,3 +74,6 @@ CI dry runs of the closure work
    * - fe94856 (Vt-swap stage, partition variants from ``signoff/partitions.toml``)
      - 10 passed, 0 failed
      - 22 min 52 s
+   * - 102fc78 (``make signoff`` under ``make -j3``, thread counts by level), at the lowest priority beside the release run
+     - 10 passed, 0 failed
+     - 21 min 37 s
