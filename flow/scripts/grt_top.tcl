@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment M7 0
 # tied partition outputs
 # The SDC holds the partitions' tied outputs at 0, so repair leaves their nets alone, and the 268 um
 # net from u_bank0/rsp_data[2] to its flop in the hub had 566 ps of slew at global route. Each such net over
-# 50 um gets a buffer halfway between the partition pin and its loads.
+# 50 um gets a buffer halfway between the partition pin and its loads. Buffers and nets take prefixes of
+# their own, because insert_buffer numbers both from one counter and a shared prefix gave 11 buffers the
+# names of other buffers' nets, which Yosys and Icarus reject in the written netlist.
 set micron [$block getDbUnitsPerMicron]
 set tied_buffers 0
 foreach inst [$block getInsts] {
@@ -48,7 +50,7 @@ foreach inst [$block getInsts] {
       continue
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name tied -net_name tied -location [list [expr { ($driver_x + $load_x) / 2.0 / $micron }] \
+      -buffer_name tied_buffer -net_name tied_net -location [list [expr { ($driver_x + $load_x) / 2.0 / $micron }] \
       [expr { ($driver_y + $load_y) / 2.0 / $micron }]]
     incr tied_buffers
   }

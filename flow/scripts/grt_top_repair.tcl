@@ -24,3 +24,17 @@ global_connect
 # is taken back to placement first. The repair estimates the global routes again itself.
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/grt_repair.tcl
+
+# slew repair for the routed wires
+# Long nets over the partitions came out of detailed routing with 24 to 39% more slew than on their global
+# routes (place4870/Y 281 ps estimated, 391 ps routed, in the release run), so they are repaired again 35%
+# below the limit, and setup and hold after them. The estimate goes back to placement first, as above.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 35 -verbose
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_connect
