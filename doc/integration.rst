@@ -3,12 +3,12 @@ Chip integration
 
 Johnstone-Dir is delivered as the hardened top ``dir_top``, with four instances of the bank partition ``dir_bank`` and one of the tracker partition ``dir_tracker`` inside it. It is a strip of 663.552 x 131.76 um that is placed between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
 
-The design is not signed off. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The whole sign-off runs behind them are bank route 4 with its ECO stage, tracker run 5 and top route 1. The final runs of all three levels are pending, and their figures replace these when ``make handoff`` is run on them.
+The design is not signed off. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. Unless a row says otherwise, the figures come from the release run (``runs/release.rst``), one ``make signoff`` of commit 102fc78 from a fresh clone, whose sign-off runs gave SIGNOFF PASS for the bank, SIGNOFF OPEN for the tracker (its mutant bar) and SIGNOFF FAIL for the top. The top's failures and the views that they held back are listed under Hand-off views.
 
 Outline and pins
 ----------------
 
-Every pin of a level lies on the edge of its outline. The signal pins of the top are on M7 on the north and south edges and on M6 on the west and east edges, clear of the M8 and M9 grid. The supply pins of the top are its M9 straps. The partitions' signal pins are on M3 on their north and south edges and on M4 on their west and east edges, below their M5 supply straps. The counts and positions below are those of the databases of the hand-off test (bank route 4 with ECO, tracker run 5 and the top's database after route 1). In that top database the M1 and M2 rails and the M8 straps also reach the die edge and are listed as supply pins too.
+Every pin of a level lies on the edge of its outline. The signal pins of the top are on M7 on the north and south edges and on M6 on the west and east edges, clear of the M8 and M9 grid. The supply pins of the top are its M9 straps. The partitions' signal pins are on M3 on their north and south edges and on M4 on their west and east edges, below their M5 supply straps. The counts below are those of the release run's databases, from which :doc:`pin_order` is generated.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,17 @@ The top's tree drives the top's registers and gives each partition's clock pin a
      - skew at SS
      - run
    * - ``dir_top``, ``core_clk``, own registers
-     - 0.493 ns
+     - 0.554 ns
      - 0.047 ns
-     - top route 1, sign-off
+     - release run, sign-off
    * - ``dir_bank``, from its own pin
-     - 0.335 ns
-     - 0.119 ns
-     - bank route 4 with ECO, sign-off
+     - 0.332 ns
+     - 0.088 ns
+     - release run, sign-off
    * - ``dir_tracker``, from its own pin
-     - 0.258 ns
-     - 0.071 ns
-     - tracker run 5, sign-off
+     - 0.254 ns
+     - 0.049 ns
+     - release run, sign-off
 
 In the flow's own balance of top route 1 the registers of every level arrive within 11 ps of each other at SS (0.524 to 0.533 ns) and within 14 ps at FF (0.304 to 0.317 ns), as ``runs/dir_top_route.rst`` records. Both clocks must run while their reset is asserted, because the registers other than the reset synchronizers reset synchronously, and the core reset reaches the partitions two edges after it is asserted.
 
@@ -278,7 +278,7 @@ The partitions are timed alone against budgets at their own pins, set in ``const
      - clock
      - clock
 
-Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. No flat run has been made with it yet. The bank's route 4 was built for the earlier split, and read with the present constraints (``make handoff``) the same path misses by 142.3 ps inside the bank, through eight hold buffers between ``scan_in[13]`` and the SI pin of ``read_data[404]``. The partitions are being rebuilt with the present constraints.
+Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path fails. Five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue miss setup by up to 14.6 ps at SS, because the slow edge of a long top net reaches a hold buffer inside the bank (``runs/release.rst``), and hold passes in every mode at SS and FF.
 
 Memory test
 -----------
@@ -327,19 +327,19 @@ A range names three straps 5.6 um apart. The static IR-drop limit of 3% for each
      - 0.63%
      - 0.89%
      - ``u_tracker``
-     - top route 1, sign-off
+     - top route 1, sign-off (not run in the release run, see Hand-off views)
    * - ``dir_bank``
      - 1.0%
-     - 0.32%
-     - 0.30%
-     - a clock buffer at (42.8, 85.1) um
-     - bank route 4 with ECO, sign-off
+     - 0.19%
+     - 0.24%
+     - a clock buffer at (96.9, 58.9) um
+     - release run, sign-off
    * - ``dir_tracker``
      - 1.0%
      - 0.66%
      - 0.66%
      - the payload SRAM
-     - tracker run 5, sign-off
+     - release run, sign-off
 
 The worst cell of the block therefore sees at most 0.89% + 0.66% = 1.55% on a rail, against the 3% limit. The two levels are analysed apart, so that sum is an upper bound rather than a measured figure.
 
@@ -373,7 +373,7 @@ Hand-off views
      - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
      - ``constraints/NAME/MODE.sdc`` read in OpenROAD on the final database and its SPEF, as sign-off reads it, and written back (``write_sdc``). Budgets are resolved against the mean clock arrival (``-reference_pin``), and times are in ps and loads in fF.
 
-Every view of a level comes from that level's database. The final runs are pending, and ``make handoff`` was last run on these:
+Every view of a level comes from that level's database. In the release run ``make handoff`` wrote every view of the bank and the tracker and the top's GDS, LEF and netlists, and stopped at the top's Liberty view, because 22 drivers of the top had no parasitics in its SPEF. These are the tied-output buffers whose names repeat those of other nets (``runs/release.rst``), the same cause that stopped the top's rtl, equiv, gatesim, power and IR checks. The read-back checks and the scan and memory test tables were therefore not made from the release run. The databases were:
 
 .. list-table::
    :header-rows: 1
@@ -383,17 +383,17 @@ Every view of a level comes from that level's database. The final runs are pendi
      - run
      - last whole sign-off run
    * - ``dir_bank``
-     - ``build/dir_bank/results/asap7/dir_bank/eco/6_final.odb`` and ``.gds`` (``variant`` eco)
-     - bank route 4 with ECO
-     - SIGNOFF OPEN on this database, the port skew of two data registers pending
+     - ``build/dir_bank/results/asap7/dir_bank/vt/6_final.odb`` and ``.gds`` (``bank_variant`` vt)
+     - release run
+     - SIGNOFF PASS on this database, and PASS with the release bars
    * - ``dir_tracker``
-     - ``build/dir_tracker/results/asap7/dir_tracker/base/6_final.odb`` and ``.gds``
-     - tracker run 5
-     - SIGNOFF FAIL on this database, with its misses in ``signoff/pending``
+     - ``build/dir_tracker/results/asap7/dir_tracker/eco/6_final.odb`` and ``.gds`` (``tracker_variant`` eco)
+     - release run
+     - SIGNOFF OPEN on this database, its mutant bar pending
    * - ``dir_top``
      - ``build/dir_top/results/asap7/dir_top/base/6_final.odb`` and ``.gds``
-     - a build after top route 1, on the partitions' databases above
-     - none on this database. Route 1 ended SIGNOFF FAIL, and the views were written with ``HANDOFF_ALLOW_UNJUDGED=1``.
+     - release run, on the partitions' databases above
+     - SIGNOFF FAIL on this database (``runs/release.rst``)
 
 The partitions' Liberty views and LEF that ``make handoff`` writes from the same databases are identical to those that the top was built on (``make abstracts``), apart from the library name, which carries the corner. The pin order, the scan chains and the memory test as run are generated into ``doc/`` by the same target (``make handoff-tables``).
 

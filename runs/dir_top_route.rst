@@ -384,4 +384,12 @@ have no layout in the kit, are drawn from the sizes in their LEFs. The picture a
      -rd width=1200 -rd lefs="$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef $FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef" \
      -rd blocks="dir_bank dir_tracker" -r flow/scripts/gds_picture.py
 
-The picture of the final top is to be drawn the same way from its GDS.
+The README's picture now comes the same way from the release run's merged GDS (``make picture-gds-dir_top TOP_GDS=...``, 1,200 x 238 pixels, 16 KB).
+
+Release run
+-----------
+
+The top of the release run, the first built on the partitions' final databases and judged by a whole
+sign-off run, is recorded in ``runs/release.rst``. A build of the same kind, started earlier on a clone of
+commit 46e8474, reached global routing with no overflow, no setup violation and hold at +9.4 ps, and was
+stopped in detailed routing when the machine was restarted. Its logs were lost with the machine.

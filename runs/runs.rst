@@ -417,3 +417,36 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - not read
      - ``ci_checks.rst`` (10 passed, 0 failed each)
+   * - dir_bank
+     - release run (route 5 repeated from a fresh clone, with its ECO and vt stages)
+     - GDS, SIGNOFF PASS, release bars pass
+     - +0.025 ns
+     - 0.000 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 2,768 um2
+     - 56.5%
+     - ``release.rst``
+   * - dir_tracker
+     - release run (run 6 again from a fresh clone, with the Vt-swap ECO, 20 cells to SLVT)
+     - GDS, SIGNOFF OPEN (mutants)
+     - +0.008 ns
+     - 0.000 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 5,734 um2
+     - 59.7%
+     - ``release.rst``
+   * - dir_top
+     - release run (on the partitions' release databases)
+     - GDS, SIGNOFF FAIL (tied-buffer names, slew, levels)
+     - +0.183 ns
+     - 0.000 ns
+     - +0.008 ns
+     - 0
+     - 0
+     - 1,534 um2 (top cells)
+     - 85.1% (partitions included)
+     - ``release.rst``
