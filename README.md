@@ -16,7 +16,7 @@ The design is not signed off. Release 1.0 is commit `102fc78`, rebuilt from a fr
 | `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts |
 | `dir_top` | SIGNOFF FAIL | the netlist names 11 tied-output buffers like other nets, which stops every check that reads it; 12 pins over the slew limit; the tracker's level is OPEN |
 
-Every figure below comes from the release run unless its row names another run. Each miss stands in `signoff/pending` with its figure and cause.
+The top's two global-route fixes that followed (commit `f723e04`) were tried at global route only and have had no release run. Every figure below comes from the release run unless its row names another run. Each miss stands in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
