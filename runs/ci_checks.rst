@@ -77,3 +77,6 @@ CI dry runs of the closure work
    * - 102fc78 (``make signoff`` under ``make -j3``, thread counts by level), at the lowest priority beside the release run
      - 10 passed, 0 failed
      - 21 min 37 s
+   * - 3ada3e9 (release run records, the top's global-route fixes)
+     - 10 passed, 0 failed
+     - 22 min 58 s
