@@ -450,3 +450,25 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 1,534 um2 (top cells)
      - 85.1% (partitions included)
      - ``release.rst``
+   * - dir_top
+     - trial of f723e04 on a copy of the release run's top (tied-output names apart, slew repair 35% below the limit), from the tree stage
+     - global route only
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``release.rst`` (Trial of the fixes)
+   * - dir_tracker
+     - mutants, third attempt (every output compared against the unmutated tracker over 1.9 million cycles), draw at 102fc78
+     - RTL only, 25 of 30
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``doc/verification.rst`` (Third attempt)

@@ -46,11 +46,12 @@ Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setu
 
 Open, each in `signoff/pending`:
 
-- dir_tracker: mutants, 25 of 30 against 85%, after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
-- dir_top: the names of the tied-output buffers, fixed in `flow/scripts/grt_top.tcl` after the release run and shown at global route only. Until a top is routed with it, rtl, structure, crossings, equiv, gatesim, power, IR drop and parasitics are unjudged at the top, and the MBIST and scan simulations of the top's netlist do not compile.
-- dir_top: slew, 12 pins up to 0.391 ns. The top's last global-route hook now repairs slew 35% below the limit, shown at global route only.
-- dir_top: levels, because the tracker is OPEN, and the record of its figures in `runs/signoff.csv`, which still holds route 1's.
-- Flat timing: setup -14.6 ps at SS in func and mbist on five paths from the tracker into u_bank0, through a long top net whose slow edge reaches a hold buffer of the bank. Hold passes at SS and FF in every mode.
+- dir_tracker: mutants, 25 of 30 against 85% (release run at `102fc78`), after three attempts (`doc/verification.rst`, the third drawn at `102fc78`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
+- dir_top: the names of the tied-output buffers (release run at `102fc78`), fixed in `flow/scripts/grt_top.tcl` at `f723e04` and shown at global route only (trial in `runs/release.rst`). Until a top is routed with it, rtl, structure, crossings, equiv, gatesim, power, IR drop and parasitics are unjudged at the top, and the MBIST and scan simulations of the top's netlist do not compile.
+- dir_top: slew, 12 pins up to 0.391 ns (release run at `102fc78`). The top's last global-route hook repairs slew 35% below the limit since `f723e04`, shown at global route only (trial in `runs/release.rst`).
+- dir_top: levels, because the tracker is OPEN, and the record of its figures in `runs/signoff.csv`, which still holds route 1's (release run at `102fc78`).
+- Flat timing (`make flat-timing` on the release run's netlists, `102fc78`): setup -14.6 ps at SS in func and mbist on five paths from the tracker into u_bank0, through a long top net whose slow edge reaches a hold buffer of the bank. Hold passes at SS and FF in every mode.
+- The top's scan and MBIST simulations, hand-off Liberty views and read-back checks (release run at `102fc78`), held back by the tied-output names.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
 
