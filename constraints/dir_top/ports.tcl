@@ -1,3 +1,9 @@
+# The specification's slew limit of 320 ps holds at every pin. The libraries set it on the standard cells'
+# pins, but the partitions' timing views carry none on their inputs, so without a limit on the design the
+# top's repair left partition input pins at up to 1.28 ns on the global routes (u_bank0/fill_data[11], a
+# 340 um wire from the tracker's corner), which neither the repair nor the top's slew check saw; flat
+# timing met it as 838 ps through one bank input.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {ring_out_valid ring_out_data}]

@@ -118,7 +118,11 @@ foreach term [$block getBTerms] {
 set_io_pin_constraint -region top:$hub_range -pin_names [lsort -dictionary [concat $north [dict get $scan hub]]]
 set_io_pin_constraint -region bottom:$hub_range -pin_names [lsort -dictionary $south]
 set_io_pin_constraint -region left:* -pin_names [lsort -dictionary $west]
-set_io_pin_constraint -region right:* -pin_names [lsort -dictionary $east]
+# The ring outputs stand in the east edge's top 12.8 um, reached along the north margin, where buffers stand.
+# Anywhere on the edge, the pin placer put them beside u_bank3, and their wires ran up to 138 um over it
+# from the last buffer that could stand, reaching the ports at up to 600 ps on the global routes.
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr { $die_top - 12.8 }] $die_top] \
+  -pin_names [lsort -dictionary $east]
 foreach name {u_bank0 u_bank1 u_tracker u_bank2 u_bank3} {
   if { [dict exists $scan $name] } {
     lassign [dict get $columns $name] left right

@@ -11,9 +11,11 @@ set_global_routing_layer_adjustment M7 0
 # tied partition outputs
 # The SDC holds the partitions' tied outputs at 0, so repair leaves their nets alone, and the 268 um
 # net from u_bank0/rsp_data[2] to its flop in the hub had 566 ps of slew at global route. Each such net over
-# 50 um gets a buffer halfway between the partition pin and its loads. Buffers and nets take prefixes of
-# their own, because insert_buffer numbers both from one counter and a shared prefix gave 11 buffers the
-# names of other buffers' nets, which Yosys and Icarus reject in the written netlist.
+# 50 um gets buffers between the partition pin and its loads, evenly spaced and at most 60 um apart: with
+# one buffer halfway, segments of up to 123 um reached their flops at 354 ps on the global routes once the
+# limit held at every pin. Buffers and nets take prefixes of their own, because insert_buffer numbers both
+# from one counter and a shared prefix gave 11 buffers the names of other buffers' nets, which Yosys and
+# Icarus reject in the written netlist.
 set micron [$block getDbUnitsPerMicron]
 set tied_buffers 0
 foreach inst [$block getInsts] {
@@ -49,12 +51,19 @@ foreach inst [$block getInsts] {
     if { abs($load_x - $driver_x) + abs($load_y - $driver_y) < 50 * $micron } {
       continue
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name tied_buffer -net_name tied_net -location [list [expr { ($driver_x + $load_x) / 2.0 / $micron }] \
-      [expr { ($driver_y + $load_y) / 2.0 / $micron }]]
-    incr tied_buffers
+    # from the loads back to the partition pin, each buffer on the net that the pin drives
+    set distance [expr { abs($load_x - $driver_x) + abs($load_y - $driver_y) }]
+    set count [expr { max(1, int(ceil($distance / (60.0 * $micron))) - 1) }]
+    for { set step $count } { $step >= 1 } { incr step -1 } {
+      set fraction [expr { double($step) / ($count + 1) }]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$term getNet] getName]] \
+        -buffer_name tied_buffer -net_name tied_net -location [list \
+        [expr { ($driver_x + $fraction * ($load_x - $driver_x)) / $micron }] \
+        [expr { ($driver_y + $fraction * ($load_y - $driver_y)) / $micron }]]
+      incr tied_buffers
+    }
   }
 }
-utl::report "tied: $tied_buffers tied partition outputs buffered halfway"
+utl::report "tied: $tied_buffers buffers on tied partition outputs"
 detailed_placement
 global_connect
