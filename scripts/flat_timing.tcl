@@ -134,6 +134,22 @@ if {[catch {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.hold.rpt
   check_setup -verbose > $stem.check_setup.rpt
+
+  # slew at every pin
+  # The partitions' timing views carry no slew limit on their inputs, so a level read with its partitions as
+  # views sees no edge that a top wire delivers into a partition. Read flat, the limit that the top's SDC
+  # sets on the design holds at every pin, the partitions' inside too. It is set here as well, so that the
+  # check does not rest on the SDC read.
+  set_max_transition [setting FLAT_SLEW_LIMIT 320] [current_design]
+  report_check_types -max_slew -violators -max_count 1000000 -digits 1 > $stem.slew.rpt
+  set slew_over {}
+  set stream [open $stem.slew.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      lappend slew_over [list $pin $slew $limit]
+    }
+  }
+  close $stream
 } message]} {
   stop $message
 }
@@ -142,8 +158,14 @@ set parasitics [expr {$spef_read ? "$spef_read SPEF files" : "no parasitics, clo
 puts [format "flat timing %s %s: %d cells, %s" $mode $corner $cells $parasitics]
 puts [format "setup worst %.1f ps, total %.1f ps" $setup $setup_total]
 puts [format "hold worst %.1f ps, total %.1f ps" $hold $hold_total]
-puts "paths: $stem.setup.rpt $stem.hold.rpt"
-if {$setup < 0 || $hold < 0} {
+if {[llength $slew_over]} {
+  lassign [lindex [lsort -real -decreasing -index 1 $slew_over] 0] pin slew limit
+  puts [format "slew: %d pins over the limit, worst %s %.1f ps (at most %.1f ps)" [llength $slew_over] $pin $slew $limit]
+} else {
+  puts "slew: 0 pins over the limit"
+}
+puts "paths: $stem.setup.rpt $stem.hold.rpt $stem.slew.rpt"
+if {$setup < 0 || $hold < 0 || [llength $slew_over]} {
   puts "FLAT TIMING FAIL $mode $corner"
   exit 1
 }
