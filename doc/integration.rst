@@ -280,6 +280,17 @@ The partitions are timed alone against budgets at their own pins, set in ``const
 
 Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path fails. Five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue miss setup by up to 14.6 ps at SS, because the slow edge of a long top net reaches a hold buffer inside the bank (``runs/release.rst``), and hold passes in every mode at SS and FF.
 
+Slew at partition inputs
+------------------------
+
+The partitions' Liberty views carry no slew limit on their input pins, so a level that reads them as views sees
+no edge that its own wires deliver into a partition. The top's SDC sets the specification's 320 ps on the
+design (``constraints/dir_top/ports.tcl``), which holds the limit at partition pins and at ports in the flow's
+repairs and in the top's sign-off, and ``make flat-timing`` checks it at every pin with both levels read flat.
+Before that line, wires of up to 340 um over the partitions delivered edges of up to 1.1 ns to the banks'
+first cells in the release run (``runs/dir_top_slew.rst``). A chip that instantiates dir_top, or a partition
+on its own, needs the same limit on its design.
+
 Memory test
 -----------
 

@@ -80,3 +80,6 @@ CI dry runs of the closure work
    * - 3ada3e9 (release run records, the top's global-route fixes)
      - 10 passed, 0 failed
      - 22 min 58 s
+   * - 111a28a (the slew limit on every pin of the top, flat timing's slew check), beside the top's detailed routing
+     - 10 passed, 0 failed
+     - 15 min 31 s

@@ -1,0 +1,104 @@
+dir_top slew at every pin
+=========================
+
+The release run's top (``runs/release.rst``) failed its slew check on 12 driver pins, up to 0.391 ns against
+0.32 ns, and flat timing failed by 14.6 ps on a path whose slow edge reached a hold buffer inside u_bank0. This
+record follows the top through three layouts, each built on the release run's partition databases (bank
+variant vt, tracker variant eco), with the top's layout steps at 8 threads.
+
+Attempt 2: commit f723e04, routed
+---------------------------------
+
+Commit ``f723e04`` names the tied-output buffers and nets apart and repairs slew once more, 35% below the
+limit, on the global routes. Its global route was run from the release run's tree stage (see Trial of the
+fixes in ``release.rst``) and then routed in detail (``make dir_top-finish``, 41 minutes for detailed routing:
+7,372, 1,125, 624, 10 and 0 markers). The whole sign-off run (``signoff run signoff/dir_top.toml -j 6``, 41
+minutes) ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dir_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings,
+   power, ir, parasitics, electrical; open: levels, record
+
+Every failure is a row of ``signoff/pending`` under which nothing fails any more (``nothing fails under the
+pending row ...: remove the row``); the checks themselves pass. ``levels`` is open on the tracker's own run,
+and ``record`` on the figures in ``runs/signoff.csv``. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release run
+     - attempt 2
+   * - setup, func at SS
+     - +0.183 ns
+     - +0.184 ns
+   * - hold, func at FF
+     - +0.008 ns
+     - +0.005 ns
+   * - slew at SS, worst pin
+     - 0.391 ns, 12 pins over
+     - 0.293 ns (``_08862_/Y``), none over
+   * - port skew, core_clk at SS
+     - 0.018 ns
+     - 0.020 ns
+   * - static IR drop, VDD / VSS
+     - not run
+     - 1.25% / 1.55% (limit 2%)
+   * - power at TT (workload)
+     - not run
+     - 110.7 mW
+   * - rtl, structure, crossings, equiv, gatesim, parasitics
+     - stopped on the tied-output names
+     - pass
+   * - DRC, LVS
+     - clean
+     - clean
+
+Flat timing of this top with the release run's partitions (``scripts/flat_timing.tcl``, func at SS) gives
+setup -6.8 ps and hold +4.6 ps, against -14.6 ps in the release run.
+
+What the top's slew check does not see
+--------------------------------------
+
+The failing flat path, read with slews (``report_checks -fields {slew cap}`` on the release run's netlists
+and sign-off SPEFs):
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        1   67.9   14.0   26.2  760.4 v place4924/Y (BUFx6f_ASAP7_75t_L)
+                 1111.4  368.4 1128.8 v u_bank0/hold1846/A (HB4xp67_ASAP7_75t_R)
+        1    2.3  108.5  469.9 1598.7 v u_bank0/hold1846/Y (HB4xp67_ASAP7_75t_R)
+
+``place4924`` drives 340 um of wire from the tracker's corner to u_bank0's north edge, and the edge arrives
+at the bank's first cell at 1.11 ns. The top's sign-off times the partitions by their Liberty views, whose
+input pins carry no slew limit, and the SDC set none on the design, so no check and no repair looked at a
+partition input pin or an output port. With ``set_max_transition 320 [current_design]`` added to the flat
+session, 829 pins are over 0.32 ns at SS in the release run (121 in u_bank0, 144 in u_bank1, 59 in u_bank2,
+189 in u_bank3, 294 in u_tracker, and 13 ring output ports), nearly all the first cell behind a partition
+input, and 797 in attempt 2. On the global routes of the trial, the same limit found partition input pins at
+up to 1.28 ns (``u_bank0/fill_data[11]``).
+
+Attempt 3: the limit on every pin
+---------------------------------
+
+The fixes, each for a cause read above:
+
+- ``constraints/dir_top/ports.tcl`` sets ``set_max_transition 320 [current_design]``, the specification's
+  limit, so that the flow's repairs at every stage and the top's sign-off take it at partition pins and ports.
+- ``flow/scripts/floorplan_top.tcl`` puts the ring outputs in the top 12.8 um of the east edge. Anywhere on
+  the edge, the pin placer put them beside u_bank3, 138 um from the last place where a buffer could stand.
+- ``flow/scripts/grt_top.tcl`` buffers tied partition outputs at most 60 um apart instead of once halfway.
+- ``flow/scripts/grt_top_repair.tcl`` repairs slew 35% below the limit in three rounds, since each round's
+  buffers and legalization change the global routes; then splits each load still over 208 ps from its driver
+  by buffers at most 60 um apart (``flow/scripts/split_slow_loads.tcl``); then moves each driver still over
+  208 ps up its own family (``flow/scripts/upsize_drivers.tcl``).
+
+With the limit in the SDC, the placement stage found 755 slew violations and inserted 2,224 buffers (313 and
+1,966 in the release run). On the global routes of the first build with these fixes, before the split was
+added, the three rounds found 372, 104 and 56 violations, and 12 pins stayed over 0.32 ns: ring output ports
+up to 0.529 ns (``ring_out_data[16]``, 136 um across u_bank3 from a BUFx16f in the channel) and four loads at
+the far end of 117 to 135 um wires along the north margin. The split step, tried on that database, buffered 36
+loads with 70 buffers and left no pin over 0.32 ns and 4 over 0.208 ns, with setup +16.0 ps and hold +10.0 ps
+on the global routes.
