@@ -79,6 +79,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call partition_final_rules,$(block))))
 .PHONY: final-dir_top
 final-dir_top: $(addprefix final-,$(PARTITIONS))
 	$(MAKE) dir_top-finish
+	$(if $(filter vt,$(TOP_VARIANT)),$(MAKE) vt-dir_top)
 
 # a whole sign-off run of one level, at the level's thread count
 define judge_rules
@@ -187,7 +188,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # the top from its merged GDS, in which the partitions' cells and the outlines of their SRAMs can be seen
-TOP_GDS ?= build/dir_top/results/asap7/dir_top/base/6_final.gds
+TOP_GDS ?= build/dir_top/results/asap7/dir_top/$(TOP_VARIANT)/6_final.gds
 .PHONY: picture-gds-dir_top
 picture-gds-dir_top:
 	klayout -zz -rd gds=$(TOP_GDS) -rd out=runs/dir_top_final.png -rd width=1200 \

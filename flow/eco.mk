@@ -63,14 +63,19 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # own read, so the swaps aim 12 ps above zero. No wire moves, so the stage ends with the flow's final report
 # and GDS.
 VT_HOLD_MARGIN = 0.012
+# The top has no ECO stage (its incremental repair stopped with GRT-0703), so its swaps start from the flow's
+# routed database. Its run of 04feaa7 missed setup by 2.5 ps at SS from scan_in[8] into u_bank0, through hold
+# buffers that its global-route repair added where u_bank0's clock was estimated 50 ps late at FF.
+VT_INPUT_dir_top = base
+vt_input = $(call eco_results,$(1))/$(or $(VT_INPUT_$(1)),eco)
 vt_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
 
 define vt_rules
 .PHONY: vt-$(1)
 vt-$(1): $(call eco_results,$(1))/vt/6_final.gds
 
-$(call eco_results,$(1))/vt/6_final.gds: $(call eco_results,$(1))/eco/6_final.odb
-	$(call vt_orfs,$(1)) ECO_INPUT=$(call eco_results,$(1))/eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+$(call eco_results,$(1))/vt/6_final.gds: $(call vt_input,$(1))/6_final.odb
+	$(call vt_orfs,$(1)) ECO_INPUT=$(call vt_input,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
 	$(call vt_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/vt/6_1_fill.sdc $(call eco_results,$(1))/vt/6_final.sdc

@@ -1,11 +1,11 @@
-# the partitions' flow variants (bank_variant, tracker_variant) come from signoff/partitions.toml
+# the flow variants (bank_variant, tracker_variant, top_variant) come from signoff/partitions.toml
 include = ["signoff/dir_top.limits.toml", "signoff/partitions.toml"]
 design = "designs/dir_top.json"
 
 [files]
 synth = "build/dir_top/results/asap7/dir_top/base/1_2_yosys.v"
-odb = "build/dir_top/results/asap7/dir_top/base/6_final.odb"
-gds = "build/dir_top/results/asap7/dir_top/base/6_final.gds"
+odb = "build/dir_top/results/asap7/dir_top/$top_variant/6_final.odb"
+gds = "build/dir_top/results/asap7/dir_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
