@@ -68,6 +68,9 @@ VT_HOLD_MARGIN = 0.012
 # buffers that its global-route repair added where u_bank0's clock was estimated 50 ps late at FF.
 VT_INPUT_dir_top = base
 vt_input = $(call eco_results,$(1))/$(or $(VT_INPUT_$(1)),eco)
+# Flat timing of the top's first Vt layout read hold at FF 14 ps below the top's own read at a tracker pin
+# (-0.5 ps), so paths into the partitions keep 20 ps there.
+VT_PARTITION_HOLD_MARGIN_dir_top = 0.020
 vt_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
 
 define vt_rules
@@ -76,7 +79,7 @@ vt-$(1): $(call eco_results,$(1))/vt/6_final.gds
 
 $(call eco_results,$(1))/vt/6_final.gds: $(call vt_input,$(1))/6_final.odb
 	$(call vt_orfs,$(1)) ECO_INPUT=$(call vt_input,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
+	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_PARTITION_HOLD_MARGIN=$(VT_PARTITION_HOLD_MARGIN_$(1)) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
 	$(call vt_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/vt/6_1_fill.sdc $(call eco_results,$(1))/vt/6_final.sdc
 	$(call vt_orfs,$(1)) do-gds

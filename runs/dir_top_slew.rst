@@ -102,3 +102,86 @@ up to 0.529 ns (``ring_out_data[16]``, 136 um across u_bank3 from a BUFx16f in t
 the far end of 117 to 135 um wires along the north margin. The split step, tried on that database, buffered 36
 loads with 70 buffers and left no pin over 0.32 ns and 4 over 0.208 ns, with setup +16.0 ps and hold +10.0 ps
 on the global routes.
+
+That first build was routed in detail as it stood (no split step), and read flat with the flow's own SPEF of the
+top and the release run's sign-off SPEFs of the partitions (``scripts/flat_timing.tcl``, func at SS): 8 pins
+over 0.32 ns, against 829 in the release run, the worst ``ring_out_data[28]`` at 0.371 ns, all of them loads
+that the split step now buffers. This database had no sign-off run.
+
+The final build
+---------------
+
+The top was built again from its tree stage with the split step (commit ``04feaa7`` with the estimate taken
+back to placement ahead of the split, which otherwise stopped the stage with ``EST-0104 inconsistent
+parasitics state``). The three rounds found 355, 86 and 51 violations, where the same database and scripts had
+given 372, 104 and 56 in the two builds before: the global-route stage did not repeat exactly at 8 threads.
+The split step buffered 30 loads with 62 buffers, no driver needed upsizing, the hold and setup repair after
+the split found nothing, and no pin was over 0.32 ns on the global routes.
+
+Flat timing and the partition clocks
+------------------------------------
+
+In flat timing of the first build, setup missed by 13.6 ps at SS in func mode from ``scan_in[3]`` into
+u_bank0's scan input, a path that had 226 ps to spare in the release run:
+
+.. code-block:: text
+
+   588.0 1305.8 v input external delay
+  29.6 1336.6 v hold9928/Y (BUFx2_ASAP7_75t_R)
+   ...                                         (eight hold buffers of the top, 238 ps in all)
+ 104.4 1717.4 v u_bank0/hold3278/Y (HB4xp67_ASAP7_75t_R)
+        -13.6   slack (VIOLATED)
+
+The budget counts from the register nearest the mean clock arrival, here a register of u_bank1 at 718 ps, and
+u_bank0's registers were clocked 44 ps before the top's on the routed database, while the global-route
+estimate, on which the branches were balanced and hold was repaired, had them 8 ps early at SS and 50 ps late
+at FF, and hold at u_bank0's inputs was repaired against that estimate. The flow's SPEF read on the routed
+database (``clock_top.tcl``'s report of the partition clocks):
+
+.. code-block:: text
+
+   routed: corner slow top registers 0.690 ns
+   routed: corner slow u_bank0 pin 0.314 + inside 0.332 = 0.646 ns, -0.044 ns from the top registers
+   routed: corner slow u_bank1 pin 0.363 + inside 0.332 = 0.695 ns, +0.005 ns from the top registers
+   routed: corner fast top registers 0.397 ns
+   routed: corner fast u_bank0 pin 0.222 + inside 0.188 = 0.410 ns, +0.013 ns from the top registers
+
+u_bank0's branch is the longest (six BUFx12f repeaters from the clock pin at the middle of the north edge),
+and its routed delay came out 52 ps below its global-route estimate at SS (28 ps in the release run). The
+balance is set on that estimate, so the error lands between u_bank0 and the rest of the design.
+
+Its whole sign-off run was stopped once its timing checks had read it, since setup missed at SS in func and
+mbist:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 110 s
+         fail setup/func/SS: -0.002477 ns (at least 0), scan_in[8] to u_bank0/scan_in[8]; 3 of 5202 endpoints
+         miss, by 0.002555 ns in all
+
+These are the scan paths into u_bank0 that carry the hold buffers described above. Every other check that had
+run passed, the electrical check with the limit on every pin among them. ``make checks`` on this database
+passed scan shift on all 92 chains, MBIST, the four-state reset and the SLVT share, and flat timing read
+setup -6.0 ps and hold -0.6 ps at SS in func (``scan_in[39]`` into a scan input of u_tracker) with no pin over
+the slew limit.
+
+The top's Vt stage
+------------------
+
+The top has no ECO stage of its own (its incremental repair stopped with GRT-0703 earlier), so the Vt-swap
+stage of the partitions (``flow/scripts/eco_vt.tcl``, ``make vt-dir_top``) now also runs on the top, from the
+flow's routed database, with no wire moved: logic cells of paths under 25 ps of setup slack at SS take their
+SLVT twins, then cells of paths under 12 ps of hold slack take a slower flavor where setup allows. Its own read
+on the flow's SPEF:
+
+.. code-block:: text
+
+   ECO before: slow max wns -0.0030 ns
+   ECO before: fast min wns 0.0085 ns
+   ECO: round 0, 132 cells to SLVT, setup at SS 0.0405 ns
+   ECO: round 0, 16 cells to a slower flavor, hold 0.0086 ns
+   ECO after hold: slow max wns 0.0405 ns
+   ECO after hold: fast min wns 0.0086 ns
+
+``signoff/partitions.toml`` names the variant (``top_variant = "vt"``), which the flow's ``final-dir_top``,
+the top's sign-off configuration and the hand-off read.

@@ -461,6 +461,39 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - not read
      - ``release.rst`` (Trial of the fixes)
+   * - dir_top
+     - f723e04 routed from the trial's global route (attempt 2 of the slew fix), partitions of the release run
+     - routed, whole sign-off run
+     - +0.184 ns
+     - 0.000 ns
+     - +0.005 ns
+     - 0
+     - 0
+     - 1,578 um2 (top cells)
+     - 85.1% (partitions included)
+     - ``dir_top_slew.rst`` (Attempt 2)
+   * - dir_top
+     - 04feaa7 before its split step, from synthesis (the slew limit on every pin, attempt 3)
+     - routed, no sign-off run
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (Attempt 3); flat, flow SPEF: 8 pins over 0.32 ns, setup -13.6 ps
+   * - dir_top
+     - 04feaa7 from the tree stage of the build above, with the split step
+     - routed; sign-off run stopped after its timing checks
+     - -0.002 ns (``scan_in[8]`` into u_bank0)
+     - -0.003 ns
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (The final build)
    * - dir_tracker
      - mutants, third attempt (every output compared against the unmutated tracker over 1.9 million cycles), draw at 102fc78
      - RTL only, 25 of 30

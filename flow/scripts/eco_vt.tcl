@@ -110,6 +110,14 @@ report_slack after
 set slower {SL L L R}
 if { [env_var_equals ECO_VT_HOLD 1] } {
   set hold_margin [sta::time_sta_ui [expr { $::env(ECO_HOLD_MARGIN) * 1e-9 }]]
+  # Paths that end on a partition's pin may keep a larger margin (ECO_PARTITION_HOLD_MARGIN), because the
+  # partition's view hides part of its inside: on the top of 04feaa7, flat timing read hold at FF 14 ps below
+  # the view at u_tracker/cxl_s2m_ndr_data[11] (-0.5 ps against +13.7 ps).
+  set partition_margin $hold_margin
+  if { [info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_MARGIN) ne "" } {
+    set partition_margin [sta::time_sta_ui [expr { $::env(ECO_PARTITION_HOLD_MARGIN) * 1e-9 }]]
+  }
+  set search_margin [expr { max($hold_margin, $partition_margin) }]
   set setup_before [sta::worst_slack -corner slow -max]
   # setup slack that a cell must keep to be slowed, since a slower flavor adds up to about 15 ps at SS
   set setup_keep [expr { $margin + 15 }]
@@ -118,8 +126,14 @@ if { [env_var_equals ECO_VT_HOLD 1] } {
     # The paths are freed by the next path search, so their cells are gathered before any is judged.
     set candidates {}
     foreach corner $::env(CORNERS) {
-      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $search_margin \
                           -group_path_count 200 -endpoint_path_count 1] {
+        set end_term [sta::sta_to_db_pin [$path_end pin]]
+        set on_partition [expr { $end_term ne "NULL" && $end_term ne "" && [[[$end_term getInst] getMaster] getType] eq "BLOCK" }]
+        set limit [expr { $on_partition ? $partition_margin : $hold_margin }]
+        if { [sta::time_sta_ui [$path_end slack]] >= $limit } {
+          continue
+        }
         lappend candidates {*}[data_path_cells $path_end]
       }
     }
