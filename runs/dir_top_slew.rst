@@ -185,3 +185,90 @@ on the flow's SPEF:
 
 ``signoff/partitions.toml`` names the variant (``top_variant = "vt"``), which the flow's ``final-dir_top``,
 the top's sign-off configuration and the hand-off read.
+
+That layout passed every timing check of its sign-off run (the run was stopped during drc), and in
+``make checks`` flat timing passed at SS in every mode (func setup +24.2 ps, hold +2.9 ps) but missed hold by
+0.5 ps at FF in func, on one path:
+
+.. code-block:: text
+
+   0.0  373.6 v input external delay
+  10.6  385.0 v input53/Y (BUFx2_ASAP7_75t_L)
+  42.0  427.0 v u_tracker/hold5849/Y (HB4xp67_ASAP7_75t_R)
+  16.6  443.7 v u_tracker/input457/Y (BUFx2_ASAP7_75t_L)
+         -0.5   slack (VIOLATED)
+
+The top's own sign-off read +13.7 ps at that tracker pin (``u_tracker/cxl_s2m_ndr_data[11]``), 14 ps more than
+flat timing, which is the part of the tracker that its view does not show. The stage now keeps 20 ps of hold on
+paths that end on a partition's pin (``VT_PARTITION_HOLD_MARGIN_dir_top`` in ``flow/eco.mk``), and slowed 26
+cells instead of 16, with the same setup (+40.5 ps at SS in its own read).
+
+Flat timing and the checks of the final top
+-------------------------------------------
+
+``make checks`` on the final top (Vt stage with the partition margin) and the release run's partitions, with
+the sign-off runs' netlists and SPEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - ``SCAN SHIFT PASS`` for dir_bank (14 chains, longest 228), dir_tracker (27, 239) and dir_top (92, 239)
+   * - MBIST on the scan-inserted netlists
+     - ``MBIST NETLIST PASS: 18 SRAMs passed in 2870 core cycles``
+   * - four-state reset
+     - ``RESET X PASS``
+   * - SLVT share
+     - ``VT SHARE PASS: SLVT 10.3% of 121851 cells over the block, limit 28.0%``
+   * - flat timing, func
+     - PASS at SS (setup +24.2 ps, hold +2.9 ps) and FF (setup +315.9 ps, hold +1.2 ps), no pin over the slew limit
+   * - flat timing, mbist
+     - PASS at SS (setup +24.2 ps, hold +6.0 ps) and FF (hold +3.6 ps), no pin over the slew limit
+   * - flat timing, shift
+     - PASS at SS (hold +21.3 ps) and FF (hold +4.6 ps), no pin over the slew limit
+
+Flat timing thus closes across both levels in every mode at SS and FF. Its hold figures at FF are the
+smallest margins of the design (1.2 ps in func).
+
+The final top's sign-off run
+----------------------------
+
+``signoff run signoff/dir_top.toml -j 8 --record`` on the final top (24 minutes, drc 27 of them) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dir_top (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna,
+   rebuilt, faults, record
+
+The one open check is ``levels``, on the tracker's own run (its mutant bar). Its figures, also in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - final top
+   * - setup, every mode at SS
+     - +0.041 ns
+   * - hold, every mode at FF
+     - +0.009 ns (+0.025 ns at SS)
+   * - slew at SS, with the limit on every pin
+     - worst 0.310 ns (``wire7615/A``), none over 0.32 ns
+   * - port skew, core_clk at SS
+     - 0.014 ns, mean register arrival 0.691 ns
+   * - static IR drop, VDD / VSS
+     - 1.25% / 1.55% (limit 2%)
+   * - power at TT (workload, partitions included)
+     - 111.1 mW
+   * - cells placed at the top, cell area
+     - 12,896, 2,144 um2 (1,578 um2 in attempt 2)
+   * - DRC, LVS, routing
+     - clean (the deck ran on 188 of the die's 938 windows; 75,798 markers lie in the 17 rules that stock
+       blocks break too)
+   * - coverage, mutants
+     - 99.71% of lines, 98.78% of branches; 26 of 30 mutants, 16 of 20 control mutants
+
+The slew limit on every pin cost 566 um2 of buffers at the top (2,144 against 1,578 um2) and moved the top's
+mean register arrival from 0.552 to 0.691 ns at SS.

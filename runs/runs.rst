@@ -494,6 +494,28 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - not read
      - ``dir_top_slew.rst`` (The final build)
+   * - dir_top
+     - Vt stage on the build above (16 cells slowed), 6be0ae6
+     - routed; sign-off run stopped in drc, its timing checks passed
+     - +0.041 ns
+     - 0.000 ns
+     - +0.009 ns
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (The top's Vt stage); flat hold -0.5 ps at FF
+   * - dir_top
+     - final top: Vt stage with 20 ps of hold into the partitions (26 cells slowed), 53f4eb0
+     - routed, whole sign-off run, ``SIGNOFF OPEN`` (levels)
+     - +0.041 ns
+     - 0.000 ns
+     - +0.009 ns
+     - 0
+     - 0
+     - 2,144 um2 (top cells)
+     - 85.8% (partitions included)
+     - ``dir_top_slew.rst``; flat timing passes in every mode at SS and FF
    * - dir_tracker
      - mutants, third attempt (every output compared against the unmutated tracker over 1.9 million cycles), draw at 102fc78
      - RTL only, 25 of 30

@@ -2,39 +2,39 @@
 
 Johnstone-Dir is the coherence directory between the home agent and the CXL controller of one x16 port of a server processor. It records which of 32 host core clusters may hold each line of the expander's host-managed (HDM-H) memory, answers the home agent with the clusters to snoop, and reads and writes the device's meta-state with CXL.mem M2S requests. Four directory banks, each a hardened partition with four SRAMs, a tracker partition with two SRAMs and a small top are built in ASAP7 for 850 MHz, with memory BIST over a 200 MHz register ring and full scan.
 
-![dir_top, merged GDS of the release run](runs/dir_top_final.png)
+![dir_top, merged GDS of the final top](runs/dir_top_final.png)
 
-The strip above is the merged GDS of the release run's top (`runs/release.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange.
+The strip above is the merged GDS of the final top (`runs/dir_top_slew.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange.
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit `102fc78`, rebuilt from a fresh clone with an empty build folder by one `make signoff` (the release run, `runs/release.rst`), which ran end to end and gave:
+The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `53f4eb0`, the design, constraints and flow that the final top was built with (later commits add records only). Its partitions are the databases of the release run (`runs/release.rst`), one `make signoff` of commit `102fc78` from a fresh clone with an empty build folder, whose partition inputs have not changed since. Its top was rebuilt on those databases with the fixes that followed, and judged by a whole sign-off run (the final top, `runs/dir_top_slew.rst`). One `make signoff` of the release commit from a fresh clone has not been run end to end.
 
-| level | verdict | open |
-|---|---|---|
-| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing |
-| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts |
-| `dir_top` | SIGNOFF FAIL | the netlist names 11 tied-output buffers like other nets, which stops every check that reads it; 12 pins over the slew limit; the tracker's level is OPEN |
+| level | verdict | open | run |
+|---|---|---|---|
+| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing | release run |
+| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | release run |
+| `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | final top |
 
-The top's two global-route fixes that followed (commit `f723e04`) were tried at global route only and have had no release run. Every figure below comes from the release run unless its row names another run. Each miss stands in `signoff/pending` with its figure and cause.
+Flat timing across both levels, scan shift through all 92 chains and the memory test of all 18 SRAMs pass on the final netlists (`make checks` on the final top and the release run's partitions). Each miss stands in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host requests per 1,000 cycles, interleaved | 1,000 | 1,000 | bench `+test=workload`, release run at every level |
+| host requests per 1,000 cycles, interleaved | 1,000 | 1,000 | bench `+test=workload`, at every level |
 | miss to M2S request, register stages | at most 12 | 10 | bench `+test=latency` |
-| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); the scan-inserted netlists of the release run were not simulated (the top's netlist does not compile); 2,870 with 18 of 18 passing on earlier netlists | bench `+test=mbist`; `doc/mbist_run.inc` from bank route 4 with ECO, tracker run 5 and top route 2 |
-| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.008 ns, top +0.183 ns | sign-off runs of the release run |
-| hold at SS and FF, routed, every mode | no negative slack | bank +0.007 ns, tracker +0.007 ns, top +0.008 ns | as above |
-| port skew at the port registers, `core_clk` | at most 0.0588 ns | bank 0.041 ns, tracker 0.028 ns, top 0.018 ns | as above |
-| slew | at most 0.32 ns | bank and tracker met; top 12 pins up to 0.391 ns | as above |
-| flat timing across both levels, extracted parasitics | no negative slack | setup -14.6 ps at SS in func and mbist (tracker to u_bank0 fill data); hold +4.6 ps at FF; shift passes | `make flat-timing` on the release run's netlists, 11 top nets without parasitics |
-| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%; top not run in the release run (0.89% in route 1) | sign-off runs |
-| DRC and LVS | clean | clean at every level (no marker outside the 13 rules that stock blocks break) | sign-off runs |
+| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); 2,870 with 18 of 18 passing on the final scan-inserted netlists | bench `+test=mbist`; `make check-mbist` on the final top, `doc/mbist_run.inc` |
+| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.008 ns, top +0.041 ns | sign-off runs: release run (partitions), final top |
+| hold at SS and FF, routed, every mode | no negative slack | bank +0.007 ns, tracker +0.007 ns, top +0.009 ns | as above |
+| port skew at the port registers, `core_clk` | at most 0.0588 ns | bank 0.041 ns, tracker 0.028 ns, top 0.014 ns | as above |
+| slew | at most 0.32 ns | bank and tracker met; top worst 0.310 ns (`wire7615/A`), with the limit on every pin, partition pins and ports included | as above |
+| flat timing across both levels, extracted parasitics | no negative slack | passes in func, mbist and shift at SS and FF: setup +24.2 ps at SS, hold +1.2 ps at FF at the least, no pin over the slew limit | `make flat-timing` on the final top and the release run's partitions |
+| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 1.25% (VDD) / 1.55% (VSS) | sign-off runs |
+| DRC and LVS | clean | clean at every level (no marker outside the rules that stock blocks break: 13 at the partitions, 17 at the top) | sign-off runs |
 | die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given, each `goals` passes | sign-off runs |
 | starting utilization | 53% | bank 53.1%, tracker 52.6%, top hub 53.0% | `scripts/check_floorplan.py` on the placement runs |
-| scan chains | at most 250 flops | 92 chains, 183 to 239 flops; bank and tracker chains shifted on the release netlists, the top's not compiled | `make check-scan`; `doc/scan_chains.inc` from route 1's netlists |
-| SLVT share | at most 28% of cells | 10.5% of 118,919 cells | `make check-vt-share` on the release netlists |
-| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,270 | sign-off runs (`synth_cells`), `runs/dir_top_placement.rst` |
+| scan chains | at most 250 flops | 92 chains, 183 to 239 flops, every chain shifts on the final netlists | `make check-scan` on the final top; `doc/scan_chains.inc` |
+| SLVT share | at most 28% of cells | 10.3% of 121,851 cells | `make check-vt-share` on the final netlists |
+| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,281 | sign-off runs (`synth_cells`) |
 | bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.33% / 97.84% | sign-off runs |
 | mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | sign-off runs |
 
@@ -42,16 +42,14 @@ WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 41% 
 
 The RTL was frozen at commit `7527798`. One change followed, at `3aecdf6`, with a timing report as its reason: the tracker's `push_q` drove 81 loads into the enables of the line clock gates, which are clocked about 100 ps before the registers, and four kept register copies now share that load. At 53% starting utilization the frozen netlists give a die of 663.552 x 131.76 um (87,430 um2): bank cores of 125.766 x 118.8 um, a tracker core of 104.328 x 95.04 um and a hub as wide as the tracker, in one row with 8.64 um channels and 5.4 um margins.
 
-Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup and hold (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker in the release run), the top's hold (+7.6 ps at FF), one source for the partitions' flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
+Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup and hold (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker), the top's netlist names (tied-output buffers and nets apart, `f723e04`), the slew limit at every pin of the top, partition pins and ports included (`04feaa7`: in the release run, top wires delivered edges of up to 1.1 ns into the partitions, which no check saw), the top's setup and hold (its Vt stage), flat timing across both levels in every mode at SS and FF, scan shift and the memory test on the final netlists, one source for the flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
 
 Open, each in `signoff/pending`:
 
-- dir_tracker: mutants, 25 of 30 against 85% (release run at `102fc78`), after three attempts (`doc/verification.rst`, the third drawn at `102fc78`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
-- dir_top: the names of the tied-output buffers (release run at `102fc78`), fixed in `flow/scripts/grt_top.tcl` at `f723e04` and shown at global route only (trial in `runs/release.rst`). Until a top is routed with it, rtl, structure, crossings, equiv, gatesim, power, IR drop and parasitics are unjudged at the top, and the MBIST and scan simulations of the top's netlist do not compile.
-- dir_top: slew, 12 pins up to 0.391 ns (release run at `102fc78`). The top's last global-route hook repairs slew 35% below the limit since `f723e04`, shown at global route only (trial in `runs/release.rst`).
-- dir_top: levels, because the tracker is OPEN, and the record of its figures in `runs/signoff.csv`, which still holds route 1's (release run at `102fc78`).
-- Flat timing (`make flat-timing` on the release run's netlists, `102fc78`): setup -14.6 ps at SS in func and mbist on five paths from the tracker into u_bank0, through a long top net whose slow edge reaches a hold buffer of the bank. Hold passes at SS and FF in every mode.
-- The top's scan and MBIST simulations, hand-off Liberty views and read-back checks (release run at `102fc78`), held back by the tied-output names.
+- dir_tracker: mutants, 25 of 30 against 85% (release run), after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
+- dir_top: levels, because the tracker is OPEN.
+
+Also open, and not a check of `signoff`: one `make signoff` of the release commit from a fresh clone has not run end to end (the partitions come from the release run of `102fc78`, the top from its own runs at `04feaa7` to `53f4eb0`), and the top's global-route stage did not repeat exactly at 8 threads (`runs/dir_top_slew.rst`). The smallest margins are hold at FF: +1.2 ps in flat timing and +8.6 ps in the top's own sign-off.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
 
@@ -66,9 +64,9 @@ The tools come with the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME
 | `make place` | every level through placement, partitions first |
 | `make dir_bank-<stage>` | any flow stage of one level (also `dir_tracker-`, `dir_top-`) |
 | `make eco-dir_bank` | the ECO stage on one routed level (also `eco-dir_tracker`, `eco-dir_top`), in the flow variant eco |
-| `make vt-dir_bank` | Vt swaps on a level's ECO layout, in the flow variant vt, with no wire moved |
+| `make vt-dir_bank` | Vt swaps on a level's ECO layout (the top's: on its routed layout), in the flow variant vt, with no wire moved (also `vt-dir_tracker`, `vt-dir_top`) |
 | `make checks` | the project's own checks on the final netlists: scan shift, MBIST, four-state reset, SLVT share and flat timing with extracted parasitics |
-| `make signoff` | every level to GDS, each partition's ECO and vt stages as `signoff/partitions.toml` names them, the partitions' views, a whole `signoff run` of each level, `make checks` and `make handoff` |
+| `make signoff` | every level to GDS, each level's ECO and vt stages as `signoff/partitions.toml` names them, the partitions' views, a whole `signoff run` of each level, `make checks` and `make handoff` |
 | `make handoff` | the hand-off views of every level from the databases that the sign-off runs judged, each read back, and the generated tables of `doc/` |
 | `make prove-payload-bit` | the equivalence proof of tracker mutant 6, with a bad input for each step (in CI) |
 
