@@ -83,3 +83,6 @@ CI dry runs of the closure work
    * - 111a28a (the slew limit on every pin of the top, flat timing's slew check), beside the top's detailed routing
      - 10 passed, 0 failed
      - 15 min 31 s
+   * - 53f4eb0 (the top's Vt stage, its variant in ``signoff/partitions.toml``), beside the top's sign-off run
+     - 10 passed, 0 failed
+     - 16 min 28 s
