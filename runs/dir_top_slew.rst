@@ -272,3 +272,13 @@ The one open check is ``levels``, on the tracker's own run (its mutant bar). Its
 
 The slew limit on every pin cost 566 um2 of buffers at the top (2,144 against 1,578 um2) and moved the top's
 mean register arrival from 0.552 to 0.691 ns at SS.
+
+Hand-off
+--------
+
+``make handoff`` on the final top and the release run's partitions wrote every view of the three levels and
+read each back: ``HANDOFF TOP PASS`` at SS, TT and FF (the top's LEF and Liberty placed in a wrapper and
+timed), ``HANDOFF GDS PASS: dir_top with 5 hardened blocks``, and ``HANDOFF TIMING PASS`` for every level in
+func, mbist and shift (the top: setup +41.1 ps and hold +25.1 ps at SS in func, from its hand-off views). It
+regenerated ``doc/pin_order.rst``, ``doc/scan_chains.inc`` (92 chains, 21,273 scan flops) and
+``doc/mbist_run.inc`` (18 of 18 SRAMs in 2,870 core cycles) from the same netlists.
