@@ -86,3 +86,6 @@ CI dry runs of the closure work
    * - 53f4eb0 (the top's Vt stage, its variant in ``signoff/partitions.toml``), beside the top's sign-off run
      - 10 passed, 0 failed
      - 16 min 28 s
+   * - a624037 (final top's records, pending with the tracker's mutants and the top's level only)
+     - 10 passed, 0 failed
+     - 16 min 39 s

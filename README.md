@@ -8,7 +8,7 @@ The strip above is the merged GDS of the final top (`runs/dir_top_slew.rst`), dr
 
 ## Status
 
-The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `53f4eb0`, the design, constraints and flow that the final top was built with (later commits add records only). Its partitions are the databases of the release run (`runs/release.rst`), one `make signoff` of commit `102fc78` from a fresh clone with an empty build folder, whose partition inputs have not changed since. Its top was rebuilt on those databases with the fixes that followed, and judged by a whole sign-off run (the final top, `runs/dir_top_slew.rst`). One `make signoff` of the release commit from a fresh clone has not been run end to end.
+The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `53f4eb0`, the design, constraints and flow that the final top was built with (later commits add records only). Its partitions are the databases of the release run (`runs/release.rst`), one `make signoff` of commit `102fc78` from a fresh clone with an empty build folder. The partitions' inputs have not changed since, but for a hold margin of the Vt stage that only the top sets. Its top was rebuilt on those databases with the fixes that followed, and judged by a whole sign-off run (the final top, `runs/dir_top_slew.rst`). One `make signoff` of the release commit from a fresh clone has not been run end to end.
 
 | level | verdict | open | run |
 |---|---|---|---|
