@@ -462,6 +462,39 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - ``release.rst`` (Trial of the fixes)
    * - dir_top
+     - trial at global route of f723e04 with the driver upsizing step only, from the release run's tree stage
+     - global route only
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (What the top's slew check does not see); 66 drivers upsized, superseded
+   * - dir_top
+     - trial from synthesis with the slew limit on every pin and one round of the slew repair
+     - global route only
+     - +0.036 ns
+     - 0.000 ns
+     - +0.009 ns
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (Attempt 3); 11 pins over 0.32 ns, ring output ports up to 0.60 ns
+   * - dir_top
+     - 04feaa7 with the split step, first try from the tree stage
+     - failed in global route (``EST-0104``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - ``dir_top_slew.rst`` (The final build)
+   * - dir_top
      - f723e04 routed from the trial's global route (attempt 2 of the slew fix), partitions of the release run
      - routed, whole sign-off run
      - +0.184 ns

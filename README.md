@@ -8,13 +8,13 @@ The strip above is the merged GDS of the final top (`runs/dir_top_slew.rst`), dr
 
 ## Status
 
-The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `53f4eb0`, the design, constraints and flow that the final top was built with (later commits add records only). Its partitions are the databases of the release run (`runs/release.rst`), one `make signoff` of commit `102fc78` from a fresh clone with an empty build folder. The partitions' inputs have not changed since, but for a hold margin of the Vt stage that only the top sets. Its top was rebuilt on those databases with the fixes that followed, and judged by a whole sign-off run (the final top, `runs/dir_top_slew.rst`). One `make signoff` of the release commit from a fresh clone has not been run end to end.
+The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `53f4eb0`, the design, constraints and flow that the final top was built with (later commits add records only). Its partitions are the databases of the release run (`runs/release.rst`), one `make signoff` of commit `102fc78` from a fresh clone with an empty build folder. The partitions' inputs have not changed since, but for a hold margin of the Vt stage that only the top sets. Its top was rebuilt on those databases with the fixes that followed, and judged by a whole sign-off run (the final top, commit `53f4eb0`, `runs/dir_top_slew.rst`). One `make signoff` of the release commit from a fresh clone has not been run end to end.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing | release run |
-| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | release run |
-| `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | final top |
+| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing | release run at `102fc78` |
+| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | release run at `102fc78` |
+| `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | final top at `53f4eb0` |
 
 Flat timing across both levels, scan shift through all 92 chains and the memory test of all 18 SRAMs pass on the final netlists (`make checks` on the final top and the release run's partitions). Each miss stands in `signoff/pending` with its figure and cause.
 
@@ -23,20 +23,20 @@ Flat timing across both levels, scan shift through all 92 chains and the memory 
 | host requests per 1,000 cycles, interleaved | 1,000 | 1,000 | bench `+test=workload`, at every level |
 | miss to M2S request, register stages | at most 12 | 10 | bench `+test=latency` |
 | memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); 2,870 with 18 of 18 passing on the final scan-inserted netlists | bench `+test=mbist`; `make check-mbist` on the final top, `doc/mbist_run.inc` |
-| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.008 ns, top +0.041 ns | sign-off runs: release run (partitions), final top |
+| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.008 ns, top +0.041 ns | sign-off runs: release run at `102fc78` (partitions), final top at `53f4eb0` |
 | hold at SS and FF, routed, every mode | no negative slack | bank +0.007 ns, tracker +0.007 ns, top +0.009 ns | as above |
 | port skew at the port registers, `core_clk` | at most 0.0588 ns | bank 0.041 ns, tracker 0.028 ns, top 0.014 ns | as above |
 | slew | at most 0.32 ns | bank and tracker met; top worst 0.310 ns (`wire7615/A`), with the limit on every pin, partition pins and ports included | as above |
-| flat timing across both levels, extracted parasitics | no negative slack | passes in func, mbist and shift at SS and FF: setup +24.2 ps at SS, hold +1.2 ps at FF at the least, no pin over the slew limit | `make flat-timing` on the final top and the release run's partitions |
-| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 1.25% (VDD) / 1.55% (VSS) | sign-off runs |
-| DRC and LVS | clean | clean at every level (no marker outside the rules that stock blocks break: 13 at the partitions, 17 at the top) | sign-off runs |
-| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given, each `goals` passes | sign-off runs |
+| flat timing across both levels, extracted parasitics | no negative slack | passes in func, mbist and shift at SS and FF: setup +24.2 ps at SS, hold +1.2 ps at FF at the least, no pin over the slew limit | `make flat-timing` on the final top (`53f4eb0`) and the release run's partitions |
+| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 1.25% (VDD) / 1.55% (VSS) | sign-off runs of the release run (partitions) and the final top |
+| DRC and LVS | clean | clean at every level (no marker outside the rules that stock blocks break: 13 at the partitions, 17 at the top) | sign-off runs of the release run (partitions) and the final top |
+| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given, each `goals` passes | sign-off runs of the release run (partitions) and the final top |
 | starting utilization | 53% | bank 53.1%, tracker 52.6%, top hub 53.0% | `scripts/check_floorplan.py` on the placement runs |
 | scan chains | at most 250 flops | 92 chains, 183 to 239 flops, every chain shifts on the final netlists | `make check-scan` on the final top; `doc/scan_chains.inc` |
-| SLVT share | at most 28% of cells | 10.3% of 121,851 cells | `make check-vt-share` on the final netlists |
-| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,281 | sign-off runs (`synth_cells`) |
-| bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.33% / 97.84% | sign-off runs |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | sign-off runs |
+| SLVT share | at most 28% of cells | 10.3% of 121,851 cells | `make check-vt-share` on the final netlists (final top at `53f4eb0`) |
+| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,281 | sign-off runs of the release run (partitions) and the final top (`synth_cells`) |
+| bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.33% / 97.84% | sign-off runs of the release run (partitions) and the final top |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | sign-off runs of the release run (partitions) and the final top |
 
 WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 41% under its cell estimate at that setting, and its size is reported as measured rather than padded. The tracker is about twice its estimate, mostly in its four eight-deep message queues.
 
@@ -47,7 +47,7 @@ Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setu
 Open, each in `signoff/pending`:
 
 - dir_tracker: mutants, 25 of 30 against 85% (release run), after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
-- dir_top: levels, because the tracker is OPEN.
+- dir_top: levels, because the tracker is OPEN (final top at `53f4eb0`).
 
 Also open, and not a check of `signoff`: one `make signoff` of the release commit from a fresh clone has not run end to end (the partitions come from the release run of `102fc78`, the top from its own runs at `04feaa7` to `53f4eb0`), and the top's global-route stage did not repeat exactly at 8 threads (`runs/dir_top_slew.rst`). The smallest margins are hold at FF: +1.2 ps in flat timing and +8.6 ps in the top's own sign-off.
 
