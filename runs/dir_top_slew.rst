@@ -95,8 +95,8 @@ The fixes, each for a cause read above:
   by buffers at most 60 um apart (``flow/scripts/split_slow_loads.tcl``); then moves each driver still over
   208 ps up its own family (``flow/scripts/upsize_drivers.tcl``).
 
-A first trial from synthesis with only the limit and one round of the repair (global route only) left 11 pins
-over 0.32 ns on the global routes: ring output ports up to 0.60 ns (``ring_out_data[30]``, 138 um across
+A first trial from synthesis with only the limit and one round of the repair (global route only) left 11 cell pins
+and 12 ring output ports over 0.32 ns on the global routes: the ports up to 0.60 ns (``ring_out_data[30]``, 138 um across
 u_bank3 from a BUFx16f in the channel) and flop inputs behind tied outputs buffered once halfway (0.354 ns),
 with setup +36 ps and hold +9 ps. That led to the ring pins, the tied buffer spacing and the three rounds.
 A trial of the upsizing step alone on f723e04's global route upsized 66 drivers and left none over 208 ps at

@@ -482,7 +482,7 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not run
      - not read
      - not read
-     - ``dir_top_slew.rst`` (Attempt 3); 11 pins over 0.32 ns, ring output ports up to 0.60 ns
+     - ``dir_top_slew.rst`` (Attempt 3); 11 cell pins and 12 ring output ports over 0.32 ns, the ports up to 0.60 ns
    * - dir_top
      - 04feaa7 with the split step, first try from the tree stage
      - failed in global route (``EST-0104``)
