@@ -560,3 +560,47 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not a layout run
      - not a layout run
      - ``doc/verification.rst`` (Third attempt)
+   * - dir_tracker
+     - mutants, trial draw with ``patience = 10`` (not committed), 63d2a02
+     - RTL only, 25 of 30; the proofs kept their CPU limits of 16 and 20 s
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``doc/verification.rst`` (Mutants of the tracker)
+   * - dir_bank
+     - end-to-end run of 63d2a02 (route 5 with its ECO and vt stages, from a fresh clone)
+     - GDS, SIGNOFF PASS, release bars pass; identical to the release run
+     - +0.025 ns
+     - 0.000 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 2,768 um2
+     - 56.5%
+     - ``end_to_end.rst``
+   * - dir_tracker
+     - end-to-end run of 63d2a02 (run 6 again, 15 cells to SLVT)
+     - GDS, SIGNOFF OPEN (mutants); identical to run 6
+     - +0.009 ns
+     - 0.000 ns
+     - +0.005 ns
+     - 0
+     - 0
+     - 5,734 um2
+     - 59.7%
+     - ``end_to_end.rst``
+   * - dir_top
+     - end-to-end run of 63d2a02, on that run's partitions, with its Vt stage (7 cells slowed)
+     - GDS, SIGNOFF FAIL (one pin over the slew limit, 0.338 ns; record; levels open)
+     - +0.162 ns
+     - 0.000 ns
+     - +0.008 ns
+     - 0
+     - 0
+     - 2,135 um2 (top cells)
+     - 85.8% (partitions included)
+     - ``end_to_end.rst``; flat timing fails at SS on the same pin only
