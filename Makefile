@@ -79,6 +79,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call partition_final_rules,$(block))))
 .PHONY: final-dir_top
 final-dir_top: $(addprefix final-,$(PARTITIONS))
 	$(MAKE) dir_top-finish
+	$(if $(filter eco vt,$(TOP_VARIANT)),$(MAKE) eco-dir_top)
 	$(if $(filter vt,$(TOP_VARIANT)),$(MAKE) vt-dir_top)
 
 # a whole sign-off run of one level, at the level's thread count

@@ -21,7 +21,11 @@ ECO_REPAIR_HOLD_dir_top = 1
 # run 5 database the setup repair stopped in the incremental router with GRT-0703 and went through with a full
 # global route, which takes the tracker's own layer capacities. On run 6 both ways stopped in the repair (a
 # segmentation fault in the router's callback, and RSZ-0074). The bank's route 5 stopped with GRT-0703 in the
-# same repair and went through with a full global route.
+# same repair and went through with a full global route. The top's route 1 stopped with GRT-0703 in its setup
+# repair too. Its ECO stage now runs on every top, after the top of the end-to-end run of 63d2a02 left one pin
+# over the slew limit once routed (0.338 ns, where the global-route estimate read 0.202 ns): the stage reads
+# the extracted wires, so its slew repair sees such nets as they are. On that top it found no setup or hold
+# miss to repair, and the incremental router went through.
 ECO_GLOBAL_ROUTE_dir_bank = full
 ECO_GLOBAL_ROUTE_dir_tracker = full
 ECO_GLOBAL_ROUTE_dir_top = incremental
@@ -63,14 +67,17 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # own read, so the swaps aim 12 ps above zero. No wire moves, so the stage ends with the flow's final report
 # and GDS.
 VT_HOLD_MARGIN = 0.012
-# The top has no ECO stage (its incremental repair stopped with GRT-0703), so its swaps start from the flow's
-# routed database. Its run of 04feaa7 missed setup by 2.5 ps at SS from scan_in[8] into u_bank0, through hold
-# buffers that its global-route repair added where u_bank0's clock was estimated 50 ps late at FF.
-VT_INPUT_dir_top = base
+# The top's swaps start from its ECO layout, like the partitions'. Its run of 04feaa7 missed setup by 2.5 ps
+# at SS from scan_in[8] into u_bank0, through hold buffers that its global-route repair added where u_bank0's
+# clock was estimated 50 ps late at FF.
 vt_input = $(call eco_results,$(1))/$(or $(VT_INPUT_$(1)),eco)
 # Flat timing of the top's first Vt layout read hold at FF 14 ps below the top's own read at a tracker pin
 # (-0.5 ps), so paths into the partitions keep 20 ps there.
 VT_PARTITION_HOLD_MARGIN_dir_top = 0.020
+# The top of the end-to-end run of 63d2a02 delivered 0.338 ns at SS to one partition pin after detailed routing
+# (limit 0.32 ns), so the top's drivers of edges over 0.300 ns take their SLVT twins; the flow's extraction and
+# sign-off's may differ by a few percent, which the 20 ps below the limit leave room for.
+VT_SLEW_NS_dir_top = 0.300
 vt_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
 
 define vt_rules
@@ -79,7 +86,7 @@ vt-$(1): $(call eco_results,$(1))/vt/6_final.gds
 
 $(call eco_results,$(1))/vt/6_final.gds: $(call vt_input,$(1))/6_final.odb
 	$(call vt_orfs,$(1)) ECO_INPUT=$(call vt_input,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_PARTITION_HOLD_MARGIN=$(VT_PARTITION_HOLD_MARGIN_$(1)) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
+	  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN) ECO_PARTITION_HOLD_MARGIN=$(VT_PARTITION_HOLD_MARGIN_$(1)) ECO_VT_SLEW_NS=$(VT_SLEW_NS_$(1)) ECO_VT_HOLD=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run
 	$(call vt_orfs,$(1)) do-6_report
 	cp $(call eco_results,$(1))/vt/6_1_fill.sdc $(call eco_results,$(1))/vt/6_final.sdc
 	$(call vt_orfs,$(1)) do-gds

@@ -104,6 +104,64 @@ for { set round 0 } { $round < 20 } { incr round } {
 utl::report "ECO: $swapped cells swapped to SLVT"
 report_slack after
 
+# Vt swap of the drivers of pins over the slew limit
+# With ECO_VT_SLEW_NS set, each logic cell whose output net delivers an edge over that limit at SS to any pin
+# takes its SLVT twin, whose output edge is faster for the same load, and no wire moves. Global routing repairs
+# slew with margin, but detailed routing can still lengthen a long net: the top of the end-to-end run of
+# 63d2a02 delivered 0.338 ns to u_bank2/fill_data[59] from a BUFx3 of the L flavor over 142 um.
+# The hold swaps below leave these drivers as they are.
+set slew_fixed {}
+if { [info exists ::env(ECO_VT_SLEW_NS)] && $::env(ECO_VT_SLEW_NS) ne "" } {
+  set slew_limit [sta::time_sta_ui [expr { $::env(ECO_VT_SLEW_NS) * 1e-9 }]]
+  proc slew_violators { limit } {
+    set pins {}
+    foreach inst [get_cells *] {
+      foreach pin [get_pins -quiet -of_objects $inst] {
+        set slew [get_property $pin slew_max]
+        if { $slew ne "" && $slew > $limit } {
+          lappend pins [list $pin $slew]
+        }
+      }
+    }
+    return $pins
+  }
+  set violators [slew_violators $slew_limit]
+  utl::report "ECO: [llength $violators] pins over [format %.1f $slew_limit] ps at SS before the slew swaps"
+  foreach entry $violators {
+    lassign $entry pin slew
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set term [sta::sta_to_db_pin $driver]
+      if { $term eq "NULL" || $term eq "" } {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if { [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem flavor] } {
+        utl::report "ECO: [get_full_name $pin] [format %.1f $slew] ps, driver [$inst getName] ($name) has no faster twin"
+        continue
+      }
+      set twin [$db findMaster ${stem}SL]
+      if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+        continue
+      }
+      $inst swapMaster $twin
+      dict set slew_fixed $inst 1
+      utl::report "ECO: [get_full_name $pin] [format %.1f $slew] ps, driver [$inst getName] $name to [$twin getName], now [format %.1f [get_property $pin slew_max]] ps"
+    }
+  }
+  set left [slew_violators $slew_limit]
+  utl::report "ECO: [dict size $slew_fixed] drivers swapped to SLVT for slew, [llength $left] pins still over [format %.1f $slew_limit] ps"
+  foreach entry $left {
+    utl::report "ECO: still over: [get_full_name [lindex $entry 0]] [format %.1f [lindex $entry 1]] ps"
+  }
+  report_slack "after slew"
+}
+
 # Vt swap along the early hold paths
 # With ECO_VT_HOLD = 1, the logic cells of a path that misses hold at either corner take the next slower
 # flavor (SLVT to LVT, LVT to RVT), again with no wire moved.
@@ -141,7 +199,7 @@ if { [env_var_equals ECO_VT_HOLD 1] } {
     set seen {}
     foreach cell $candidates {
       lassign $cell inst pin
-      if { [dict exists $seen $inst] } {
+      if { [dict exists $seen $inst] || [dict exists $slew_fixed $inst] } {
         continue
       }
       dict set seen $inst 1
