@@ -3,12 +3,12 @@ Chip integration
 
 Johnstone-Dir is delivered as the hardened top ``dir_top``, with four instances of the bank partition ``dir_bank`` and one of the tracker partition ``dir_tracker`` inside it. It is a strip of 663.552 x 131.76 um that is placed between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
 
-The design is not signed off: the tracker's mutant bar is open, and the top's level check with it. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The partitions' figures come from the release run (``runs/release.rst``), one ``make signoff`` of commit 102fc78 from a fresh clone, whose sign-off runs gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the tracker (its mutant bar). The top was rebuilt on those databases with the fixes that followed, and the top's figures come from its final run (``runs/dir_top_slew.rst``, commit 53f4eb0), whose sign-off run gave SIGNOFF OPEN on the tracker's level alone.
+The design is not signed off: the tracker's mutant bar is open, and the top's level check with it. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The partitions' figures come from the end-to-end run (``runs/end_to_end.rst``), one ``make signoff`` of commit 63d2a02 from a fresh clone, whose sign-off runs gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the tracker (its mutant bar). The top's figures come from that run's routed top after the top's ECO and Vt stages of commit 312dca8 (the final top), whose whole sign-off run gave SIGNOFF OPEN on the tracker's level alone.
 
 Outline and pins
 ----------------
 
-Every pin of a level lies on the edge of its outline. The signal pins of the top are on M7 on the north and south edges and on M6 on the west and east edges, clear of the M8 and M9 grid. The supply pins of the top are its M9 straps. The partitions' signal pins are on M3 on their north and south edges and on M4 on their west and east edges, below their M5 supply straps. The counts below are those of the databases of the release run (partitions) and the final top, from which :doc:`pin_order` is generated.
+Every pin of a level lies on the edge of its outline. The signal pins of the top are on M7 on the north and south edges and on M6 on the west and east edges, clear of the M8 and M9 grid. The supply pins of the top are its M9 straps. The partitions' signal pins are on M3 on their north and south edges and on M4 on their west and east edges, below their M5 supply straps. The counts below are those of the databases of the end-to-end run (partitions) and the final top, from which :doc:`pin_order` is generated.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,17 @@ The top's tree drives the top's registers and gives each partition's clock pin a
      - skew at SS
      - run
    * - ``dir_top``, ``core_clk``, own registers
-     - 0.691 ns
-     - 0.034 ns
+     - 0.565 ns
+     - 0.036 ns
      - final top, sign-off
    * - ``dir_bank``, from its own pin
      - 0.332 ns
      - 0.088 ns
-     - release run, sign-off
+     - end-to-end run, sign-off
    * - ``dir_tracker``, from its own pin
      - 0.254 ns
      - 0.049 ns
-     - release run, sign-off
+     - end-to-end run, sign-off
 
 In the flow's own balance of top route 1 the registers of every level arrive within 11 ps of each other at SS (0.524 to 0.533 ns) and within 14 ps at FF (0.304 to 0.317 ns), as ``runs/dir_top_route.rst`` records. Both clocks must run while their reset is asserted, because the registers other than the reset synchronizers reset synchronously, and the core reset reaches the partitions two edges after it is asserted.
 
@@ -278,7 +278,7 @@ The partitions are timed alone against budgets at their own pins, set in ``const
      - clock
      - clock
 
-Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path failed, but five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue missed setup by up to 14.6 ps at SS, because a 340 um top net delivered a 1.1 ns edge into the bank (``runs/release.rst``). With the slew limit on every pin of the top (below) and the top's Vt stage, flat timing of the final top on the release run's partitions passes in every mode at SS and FF, with setup +24.2 ps at SS and hold +1.2 ps at FF at the least (``runs/dir_top_slew.rst``).
+Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path failed, but five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue missed setup by up to 14.6 ps at SS, because a 340 um top net delivered a 1.1 ns edge into the bank (``runs/release.rst``). With the slew limit on every pin of the top (below) and the top's Vt stage, flat timing of the top of 53f4eb0 on the release run's partitions passed in every mode at SS and FF, with setup +24.2 ps at SS and hold +1.2 ps at FF at the least (``runs/dir_top_slew.rst``). Flat timing of the final top on the end-to-end run's partitions passes in every mode and corner but func at SS, where ``scan_in[71]`` misses hold by 0.4 ps at a scan input of u_bank2 (``runs/end_to_end.rst``).
 
 Slew at partition inputs
 ------------------------
@@ -344,13 +344,13 @@ A range names three straps 5.6 um apart. The static IR-drop limit of 3% for each
      - 0.19%
      - 0.24%
      - a clock buffer at (96.9, 58.9) um
-     - release run, sign-off
+     - end-to-end run, sign-off
    * - ``dir_tracker``
      - 1.0%
      - 0.66%
      - 0.66%
      - the payload SRAM
-     - release run, sign-off
+     - end-to-end run, sign-off
 
 The worst cell of the block therefore sees at most 1.55% + 0.66% = 2.21% on a rail, against the 3% limit. The two levels are analysed apart, so that sum is an upper bound rather than a measured figure.
 
@@ -384,7 +384,7 @@ Hand-off views
      - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
      - ``constraints/NAME/MODE.sdc`` read in OpenROAD on the final database and its SPEF, as sign-off reads it, and written back (``write_sdc``). Budgets are resolved against the mean clock arrival (``-reference_pin``), and times are in ps and loads in fF.
 
-Every view of a level comes from that level's database. ``make handoff`` wrote every view of the three levels, read them back and generated the tables of ``doc/`` from the databases below, on which the last whole sign-off run of each level was made (``runs/dir_top_slew.rst``). In the release run it had stopped at the top's Liberty view, because of the tied-output names that were fixed afterwards. The databases were:
+Every view of a level comes from that level's database. ``make handoff`` wrote every view of the three levels, read them back and generated the tables of ``doc/`` from the databases below, on which the last whole sign-off run of each level was made (``runs/end_to_end.rst``, after the top's ECO and Vt stages). In the end-to-end run itself it had passed as well, on that run's top before its ECO stage; in the release run it had stopped at the top's Liberty view, because of the tied-output names that were fixed afterwards. The databases were:
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +395,16 @@ Every view of a level comes from that level's database. ``make handoff`` wrote e
      - last whole sign-off run
    * - ``dir_bank``
      - ``build/dir_bank/results/asap7/dir_bank/vt/6_final.odb`` and ``.gds`` (``bank_variant`` vt)
-     - release run
+     - end-to-end run
      - SIGNOFF PASS on this database, and PASS with the release bars
    * - ``dir_tracker``
      - ``build/dir_tracker/results/asap7/dir_tracker/eco/6_final.odb`` and ``.gds`` (``tracker_variant`` eco)
-     - release run
+     - end-to-end run
      - SIGNOFF OPEN on this database, its mutant bar pending
    * - ``dir_top``
      - ``build/dir_top/results/asap7/dir_top/vt/6_final.odb`` and ``.gds`` (``top_variant`` vt)
-     - final top, on the partitions' databases above
-     - SIGNOFF OPEN on this database, on the tracker's level alone (``runs/dir_top_slew.rst``)
+     - final top: the end-to-end run's top after the ECO and Vt stages of 312dca8, on the partitions' databases above
+     - SIGNOFF OPEN on this database, on the tracker's level alone (``runs/end_to_end.rst``)
 
 The partitions' Liberty views and LEF that ``make handoff`` writes from the same databases are identical to those that the top was built on (``make abstracts``), apart from the library name, which carries the corner. The pin order, the scan chains and the memory test as run are generated into ``doc/`` by the same target (``make handoff-tables``).
 

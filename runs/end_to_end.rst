@@ -168,3 +168,100 @@ final top's at ``53f4eb0`` (``runs/dir_top_slew.rst``), which the README gives:
    * - SLVT share
      - 10.3% of 121,851 cells
      - 10.2% of 121,681 cells
+
+The top's ECO stage on the run's top
+------------------------------------
+
+Commit 312dca8 runs the top's ECO stage (``flow/scripts/eco.tcl``) ahead of its Vt stage, as the partitions
+already did. The stage reads the routed database with the flow's extracted SPEF, one corner a session, so its
+slew repair sees each net as routed. On route 1 of the top the same stage had stopped with GRT-0703 in its
+setup repair; here it found no setup or hold miss to repair, and the incremental router went through. The Vt
+stage also gives its SLVT twin to each driver of an edge over 0.300 ns at SS (``ECO_VT_SLEW_NS``), and leaves
+those drivers out of its hold swaps. Tried on the run's routed top without the ECO stage, that swap alone took
+``u_bank2/fill_data[59]`` from 337.6 ps to 320.3 ps only, still over the limit, so the ECO stage carries the fix.
+
+Both stages of 312dca8 were run on a copy of the run's build folder, with the partitions' databases and
+sign-off reports linked from the run and nothing of them rebuilt, followed by the top's whole sign-off run
+(``signoff run signoff/dir_top.toml -j 8 --record``), ``make checks`` and ``make handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ECO stage, 8 threads, 29 min
+     - ``test_mode`` buffered at its pin (it reached an inverter bare); ``repair_design`` at the flow's 20% slew
+       margin found 33 violations and inserted 30 buffers; no setup or hold repair; 31 nets and 325 nets with a
+       pin cut by a gcell line rerouted; detailed route 3,440, 314, 252, 1, 0 markers in 25 min
+   * - ECO stage's own read
+     - setup +161.9 ps at SS, hold +8.0 ps at FF, no pin over the slew limit at either corner
+   * - Vt stage
+     - one driver to SLVT for slew (``place6651``, 304.9 to 291.3 ps), 7 cells slowed for hold
+   * - whole sign-off run of the top
+     - ``SIGNOFF OPEN``, 27 passed, open: levels
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 80 s
+   PASS  slack        54 of 54 items passed, 81 s
+   PASS  drc          3 of 3 items passed, 1672 s
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail dir_tracker: build/signoff/dir_tracker/report.json says OPEN
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_host_req_per_kcycle=1000 bench_m2s_latency_cycles=10 bench_mbist_cycles=2911 synth_cells=7281 die_area_um2=87430 core_area_um2=86930 cell_area_um2=2145 wire_length_um=4.3062e+05 power_mw=111.01 period_ns=1.176 setup_slack_ns=0.16187 hold_slack_ns=0.008039 timed_endpoints=16373 exceptions=15 excepted_endpoints=480 max_delays_ns=16.176
+   SIGNOFF OPEN dir_top (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The worst slew is now 0.291 ns at SS (``u_merge.g_bank[1].u_queue.stage_data[25]``), the port skew 14.2 ps on
+``core_clk``, the IR drop 1.25% (VDD) and 1.55% (VSS), power 111.0 mW and the top's cell area 2,145 um2.
+The run wrote the top's figures to ``runs/signoff.csv``. The tracker's rows there are still the release run's,
+which its sign-off run in the end-to-end run met within the record check's tolerance. The mean insertion at
+the top's registers is 0.565 ns at SS, against 0.691 ns on the final top of ``53f4eb0``, although the tree
+stage of both estimated 0.52 ns; the cause of that difference was not looked into.
+
+``make checks`` on this top and the run's partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - ``SCAN SHIFT PASS`` dir_bank 14 chains (longest 228), dir_tracker 27 (239), dir_top 92 (239)
+   * - MBIST on the scan-inserted netlists
+     - ``MBIST NETLIST PASS: 18 SRAMs passed in 2870 core cycles``
+   * - four-state reset
+     - ``RESET X PASS``
+   * - SLVT share
+     - ``VT SHARE PASS: SLVT 10.2% of 121712 cells over the block, limit 28.0%``
+   * - flat timing, SS
+     - ``FLAT TIMING FAIL func slow``: setup +26.1 ps, hold -0.4 ps (one endpoint), no pin over the slew limit;
+       ``PASS`` in mbist (hold +4.6 ps) and shift (hold +25.4 ps)
+   * - flat timing, FF
+     - ``FLAT TIMING PASS`` in func, mbist and shift: hold at least +2.9 ps (func), no pin over the slew limit
+
+The slew miss is gone. The hold miss is new, on the path that was the worst in func at SS before the ECO
+stage, at +4.6 ps:
+
+.. code-block:: text
+
+   Startpoint: scan_in[71] (input port clocked by core_clk)
+   Endpoint: u_bank2/read_data[132]$_DFF_P_
+     4.4  513.2 ^ u_tracker/g_queue[3].u_queue.g_storage[5].word[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.0  513.2 v input external delay
+     1.2  514.4 v scan_in[71] (in)
+    41.6  556.0 v input266/Y (BUFx2_ASAP7_75t_R)
+    48.5  604.5 v u_bank2/scan_in_7__buffer/Y (BUFx2_ASAP7_75t_R)
+     0.6  587.4 ^ u_bank2/read_data[132]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+           -0.4   slack (VIOLATED)
+
+The data delays are those of the run's top. The input budget counts from the register that the SDC's
+reference (the register nearest the mean clock arrival, from the sign-off tool's SDC helper) picks in the flat
+session: before the ECO stage that was ``u_merge.error_entries[1][16]`` at 517.5 ps, and after it a tracker
+register at 513.2 ps, 4.3 ps earlier. u_bank2's clock came 0.6 ps later. The top's own sign-off reads the path
+through u_bank2's view, and gives no hold slack below +8.0 ps at any corner. Nothing was run after this
+finding: a fix would give the top's scan input paths into the partitions more hold in its Vt or ECO stage.
+
+``make handoff`` then wrote every view from these databases and read it back: ``HANDOFF SOURCES PASS``, ``HANDOFF TOP PASS`` at SS, TT and FF, ``HANDOFF GDS PASS: dir_top with 5 hardened blocks`` and ``HANDOFF TIMING PASS`` at every level and mode (top func: setup 161.9 ps, hold 23.7 ps at SS). The generated tables of ``doc/`` (pin orders, scan chains, memory test as run) come from this hand-off; against those of the top of 53f4eb0 only the databases' checksums changed.
+
+The picture at the head of the README (``runs/dir_top_final.png``) is drawn from this top's GDS
+(``make picture-gds-dir_top``).

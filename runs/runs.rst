@@ -604,3 +604,25 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 2,135 um2 (top cells)
      - 85.8% (partitions included)
      - ``end_to_end.rst``; flat timing fails at SS on the same pin only
+   * - dir_top
+     - trial: Vt stage with the slew swap on the end-to-end run's routed top, no ECO stage
+     - routed, the stage's own read only: ``u_bank2/fill_data[59]`` 337.6 to 320.3 ps, still over
+     - +0.162 ns
+     - 0.000 ns
+     - +0.008 ns
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``end_to_end.rst`` (The top's ECO stage on the run's top)
+   * - dir_top
+     - final top: ECO stage (33 slew misses, 30 buffers) and Vt stage of 312dca8 on the end-to-end run's routed top
+     - routed, whole sign-off run, ``SIGNOFF OPEN`` (levels)
+     - +0.162 ns
+     - 0.000 ns
+     - +0.008 ns
+     - 0
+     - 0
+     - 2,145 um2 (top cells)
+     - 85.8% (partitions included)
+     - ``end_to_end.rst``; flat timing misses hold by 0.4 ps in func at SS on one scan input path, passes elsewhere
