@@ -16,7 +16,7 @@ The design is not signed off: the tracker's mutant bar stays open after three at
 | `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | end-to-end run |
 | `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | end-to-end run's top with the ECO and Vt stages of `312dca8` |
 
-Scan shift through all 92 chains, the memory test of all 18 SRAMs, the four-state reset check and the SLVT share pass on the final netlists (`make checks` on that top and the end-to-end run's partitions). Flat timing across both levels passes in every mode and corner but one: in func at SS, one scan input path misses hold by 0.4 ps (below). Each miss stands in `signoff/pending` with its figure and cause.
+Scan shift through all 92 chains, the memory test of all 18 SRAMs, the four-state reset check and the SLVT share pass on the final netlists (`make checks` on that top and the end-to-end run's partitions). Flat timing across both levels passes in every mode and corner but one: in func at SS, one scan input path misses hold by 0.4 ps (below). Each miss of a `signoff` check stands in `signoff/pending` with its figure and cause; the flat-timing miss belongs to a project check, which `signoff/pending` cannot hold (a row there must name a failing `signoff` item), and is listed under Also open below with its figure, cause and run.
 
 | target | specification | measured | run |
 |---|---|---|---|
