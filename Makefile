@@ -273,9 +273,14 @@ check-vt-share:
 	python3 scripts/check_vt_share.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)
 
 # one sta session for each mode and corner
+# The top's constraints are read as the top's sign-off run resolved them at that corner (its
+# effective.sdc), so that the port budgets count from the same register as in the top's own run and
+# in its hand-off views: the mean clock arrival at the top's registers, not at every register of both
+# levels, which a flat read of constraints/dir_top would measure.
 flat-timing:
 	status=0; for pair in $(CORNERS_FLAT); do corner=$${pair%%:*}; spef=$${pair##*:}; for mode in $(MODES_FLAT); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(BANK_NETLIST) $(TRACKER_NETLIST) $(TOP_NETLIST)" \
+	  FLAT_SDC=build/signoff/dir_top/timing/$$mode/$$spef/effective.sdc FLAT_SDC_TIME_UNIT=ns \
 	  FLAT_TOP_SPEF=build/signoff/dir_top/parasitics/$$spef.spef \
 	  FLAT_PARTITION_SPEF="dir_bank=build/signoff/dir_bank/parasitics/$$spef.spef dir_tracker=build/signoff/dir_tracker/parasitics/$$spef.spef" \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \

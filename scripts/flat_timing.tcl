@@ -115,7 +115,28 @@ if {[catch {
   if {![file exists $sdc]} {
     error "missing SDC $sdc"
   }
+  # A written SDC names the register that each budget counts from; a name that the flat netlist
+  # lacks would leave the budget without its reference, so it stops the check.
+  set stream [open $sdc]
+  set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $stream]]]
+  close $stream
+  set reference_pins {}
+  foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    if {![llength [get_pins -quiet $name]]} {
+      error "reference pin $name of $sdc is not in the flat netlist"
+    }
+    lappend reference_pins $name
+  }
+  # The constraints under constraints/ are in the libraries' units (ps, fF); an SDC that the sign-off
+  # run wrote is in ns and fF. The reports below are in ps.
+  set time_unit [setting FLAT_SDC_TIME_UNIT ps]
+  if {$time_unit ni {ps ns}} {
+    error "FLAT_SDC_TIME_UNIT is ps or ns, not $time_unit"
+  }
+  set_cmd_units -time $time_unit -capacitance fF
   read_sdc $sdc
+  set_cmd_units -time ps -capacitance fF
   # A placed netlist has no clock tree yet, so its clocks stay ideal.
   if {$spef_read} {
     set_propagated_clock [all_clocks]
@@ -156,6 +177,10 @@ if {[catch {
 
 set parasitics [expr {$spef_read ? "$spef_read SPEF files" : "no parasitics, clocks ideal"}]
 puts [format "flat timing %s %s: %d cells, %s" $mode $corner $cells $parasitics]
+puts "constraints: $sdc"
+if {[llength $reference_pins]} {
+  puts "budgets count from: [join $reference_pins {, }]"
+}
 puts [format "setup worst %.1f ps, total %.1f ps" $setup $setup_total]
 puts [format "hold worst %.1f ps, total %.1f ps" $hold $hold_total]
 if {[llength $slew_over]} {
