@@ -175,7 +175,30 @@ if { [env_var_equals ECO_VT_HOLD 1] } {
   if { [info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_MARGIN) ne "" } {
     set partition_margin [sta::time_sta_ui [expr { $::env(ECO_PARTITION_HOLD_MARGIN) * 1e-9 }]]
   }
-  set search_margin [expr { max($hold_margin, $partition_margin) }]
+  # The partitions' input pins are searched on their own: a search of the whole design to the larger margin
+  # returns its 200 worst paths per group. On the final top of 312dca8, 478 endpoints read under 20 ps at FF,
+  # 13 of them partition pins, and that search returned 4 of the 13; scan_in[23] into u_bank1 kept its LVT
+  # port buffer at +17.8 ps, which flat timing read at +1.5 ps.
+  set partition_pins {}
+  if { $partition_margin > $hold_margin } {
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] ne "BLOCK" } {
+        continue
+      }
+      lappend partition_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+    utl::report "ECO: [llength $partition_pins] partition input pins keep [format %.1f $partition_margin] ps of hold"
+  }
+  proc partition_hold { corner pins } {
+    if { ![llength $pins] } {
+      return 1e9
+    }
+    set worst 1e9
+    foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -to $pins -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    return $worst
+  }
   set setup_before [sta::worst_slack -corner slow -max]
   # setup slack that a cell must keep to be slowed, since a slower flavor adds up to about 15 ps at SS
   set setup_keep [expr { $margin + 15 }]
@@ -184,15 +207,15 @@ if { [env_var_equals ECO_VT_HOLD 1] } {
     # The paths are freed by the next path search, so their cells are gathered before any is judged.
     set candidates {}
     foreach corner $::env(CORNERS) {
-      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $search_margin \
+      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
                           -group_path_count 200 -endpoint_path_count 1] {
-        set end_term [sta::sta_to_db_pin [$path_end pin]]
-        set on_partition [expr { $end_term ne "NULL" && $end_term ne "" && [[[$end_term getInst] getMaster] getType] eq "BLOCK" }]
-        set limit [expr { $on_partition ? $partition_margin : $hold_margin }]
-        if { [sta::time_sta_ui [$path_end slack]] >= $limit } {
-          continue
-        }
         lappend candidates {*}[data_path_cells $path_end]
+      }
+      if { [llength $partition_pins] } {
+        foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -to $partition_pins \
+                            -slack_max $partition_margin -group_path_count 1000 -endpoint_path_count 1] {
+          lappend candidates {*}[data_path_cells $path_end]
+        }
       }
     }
     set changed 0
@@ -221,9 +244,14 @@ if { [env_var_equals ECO_VT_HOLD 1] } {
       incr changed
     }
     set worst_hold [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }]
-    utl::report [format "ECO: round %d, %d cells to a slower flavor, hold %.4f ns" $round $changed \
-      [expr { [sta::time_ui_sta $worst_hold] * 1e9 }]]
-    if { $changed == 0 || $worst_hold >= $hold_margin } {
+    set worst_partition 1e9
+    foreach corner $::env(CORNERS) {
+      set worst_partition [expr { min($worst_partition, [partition_hold $corner $partition_pins]) }]
+    }
+    utl::report [format "ECO: round %d, %d cells to a slower flavor, hold %.4f ns%s" $round $changed \
+      [expr { [sta::time_ui_sta $worst_hold] * 1e9 }] \
+      [expr { [llength $partition_pins] ? [format ", at partition pins %.1f ps" $worst_partition] : "" }]]
+    if { $changed == 0 || ($worst_hold >= $hold_margin && $worst_partition >= $partition_margin) } {
       break
     }
   }
