@@ -700,7 +700,9 @@ The block's share must also cover the 5% derate and the register's setup or cloc
 
 In func and mbist ``scan_en`` is held low, so no scan flop takes its scan input and ``scan_out`` carries a functional register's value that nobody reads. The scan data ports are still timed in those modes at the core period, with no exception, so that a chain's first and last stages meet the same single-cycle checks in every mode. The top gives its ``scan_in`` and ``scan_out`` ports half the period outside (588 ps). A chain of a partition passes through the top between the port and the partition pin, so the top keeps a quarter of the period (294 ps) for that wire and its buffers, and the partition's ``scan_in`` and ``scan_out`` pins take three quarters outside (882 ps), which leaves the partition 294 ps for its port buffer and the route to the chain's first or last flop. A partition pin's budget is then the top's budget plus the top's own share, and the two levels add up to one period in flat timing. The minimum external delay stays zero at both levels, so each level meets hold on its own side of the pin. ``scan_en`` keeps half the period at both levels, because it is held in every mode but shift.
 
+Flat timing reads the top's budgets as the top's own sign-off run resolved them at that corner, from the mean clock arrival at the top's registers. Read from ``constraints/dir_top`` on the flat netlist, the mean would run over the registers of both levels, which on the final top of ``312dca8`` put the reference 14 ps earlier at SS than the top's own run and its hand-off views (``runs/end_to_end_2.rst``).
+
 Repair margins
 ~~~~~~~~~~~~~~
 
-The flow repairs setup to 15 ps and hold to 10 ps above zero at every level. Detailed routing and extraction took up to 15 ps of setup slack from the global routes of the first routed runs (bank routes 2 and 4, tracker run 5 in ``runs/runs.rst``), and up to 5 ps of hold. Hold inside a partition also reads 4 to 6 ps worse in flat timing than in the partition's own run, and the hold margin covers both. The margins are given to the resizer in its time unit, which is ps in ASAP7.
+The flow repairs setup to 15 ps and hold to 10 ps above zero at every level. Detailed routing and extraction took up to 15 ps of setup slack from the global routes of the first routed runs (bank routes 2 and 4, tracker run 5 in ``runs/runs.rst``), and up to 5 ps of hold. Hold inside a partition also reads 4 to 6 ps worse in flat timing than in the partition's own run, and the hold margin covers both. At a partition's input pin the top reads hold through the partition's view up to 17 ps better than flat timing at FF, because the view puts the partition's port wire on the pin as one lumped capacitance, which slows the top's driver (``runs/end_to_end_2.rst``). The top's Vt stage therefore keeps 20 ps of hold at the partitions' input pins. The margins are given to the resizer in its time unit, which is ps in ASAP7.
