@@ -626,3 +626,25 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 2,145 um2 (top cells)
      - 85.8% (partitions included)
      - ``end_to_end.rst``; flat timing misses hold by 0.4 ps in func at SS on one scan input path, passes elsewhere
+   * - both levels
+     - flat timing of the final top of 312dca8 with a0401b6 (the top's budgets as its own run resolved them)
+     - ``make flat-timing``, passes in every mode and corner
+     - +26.1 ps (func and mbist)
+     - not read
+     - +1.5 ps (func and mbist), +13.6 ps at SS (was -0.4 ps)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``end_to_end_2.rst`` (Flat timing)
+   * - dir_top
+     - trial: Vt stage of 6b8a067 (partition input pins searched to 20 ps) on the ECO layout of the final top of 312dca8, scratch folder
+     - the stage's own read and flat timing only: 13 cells slowed, partition pins +11.6 ps, flat hold at FF +1.5 to +2.5 ps
+     - +0.162 ns
+     - 0.000 ns
+     - +0.008 ns (the stage's read)
+     - not routed again
+     - not run
+     - not read
+     - not read
+     - ``end_to_end_2.rst`` (Where the levels differ at a partition pin)
