@@ -145,7 +145,7 @@ Commit 3aecdf6 added copies of ``push_q``, which renumbered part of the draw, so
    * - 1, entry 14 left out of the pass arbiter's round-robin mask
      - it only changes the order in which entries that wait together to hand over their eviction queues are served, that is the order of MemInvs for different lines, which the specification leaves free. No run of section Third attempt had two entries waiting together
    * - 6, a constant zero bit (26) of the payload SRAM's functional write data set to one
-     - shown equivalent by ``scripts/proofs/payload_bit.sh``, in two steps, each of which also rejects a bad input (a host tag bit, and bit 26 inverted on the test write path). Yosys finds that payload read bits 45 to 22 reach no tracker output but ``mbist_pass[0]``, so the memory test's sequence does not depend on them either. A PDR proof (sby with ``abc pdr``, 15 s) then shows that bit 26 of an SRAM with the mutant and of one without agree at every compare of one memory test controller, under all inputs from a start of zeros. The sign-off tool's own proof cuts the SRAM out, so the changed write bit counts as an output there: its log (``mutants/proofs/proof6.log``) reads not equivalent in frame 0, and its analysis of what a survivor changes (``spread6.log``) sees the difference go further in frame 3, so the draw counts the mutant as a survivor. The tool's proofs of survivors 1, 14, 23 and 29 stop undecided at their CPU limits (20 s for the equivalence proof, 16 s for the analysis). A trial draw with ``patience = 10`` in the tracker's configuration (commit 63d2a02, not committed) kept those limits and gave the same 25 of 30
+     - shown equivalent by ``scripts/proofs/payload_bit.sh``, in two steps, each of which also rejects a bad input (a host tag bit, and bit 26 inverted on the test write path). Yosys finds that payload read bits 45 to 22 reach no tracker output but ``mbist_pass[0]``, so the memory test's sequence does not depend on them either. A PDR proof (sby with ``abc pdr``, 15 s) then shows that bit 26 of an SRAM with the mutant and of one without agree at every compare of one memory test controller, under all inputs from a start of zeros. The sign-off tool's own proof cuts the SRAM out, so the changed write bit counts as an output there: its log (``mutants/proofs/proof6.log``) reads not equivalent in frame 0, and its analysis of what a survivor changes (``spread6.log``) sees the difference go further in frame 3, so the draw counts the mutant as a survivor. The tool's proofs of survivors 1, 14, 23 and 29 stop undecided: the equivalence proof at its conflict limit (500, in under 0.3 s), the analysis at its CPU limit of 16 s. A trial draw with ``patience = 10`` in the tracker's configuration (commit 63d2a02, not committed) kept those limits and gave the same 25 of 30, and so did a second trial at commit f2c0aa9 with ``signoff`` 1.6d (``--only mutants``, 214 s): its command lines still read ``prlimit --cpu=20`` and ``--cpu=16``
    * - 14 and 29, a term of the ``owner_valid`` chain inverted and stuck at 1, 92, the head of an eviction list loaded by a later eviction too, and 103, the link of a later eviction inverted in ``slot_next``
      - each changes only the second eviction on one entry's queue. An eviction joins the queue of the last pending entry of its line, and a line is S or E in its bank again only after a fill, whose FILL_DONE retires that entry before any later message of the bank, so a second eviction on one queue looks unreachable (an argument, not a proof). None of the 3,190 pushes of section Third attempt found its queue holding an eviction
    * - 23, drs_take of entry 20 removed from the priority between a DRS update and an eviction queue read of the entry's meta-state

@@ -648,3 +648,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not read
      - not read
      - ``end_to_end_2.rst`` (Where the levels differ at a partition pin)
+   * - dir_tracker
+     - mutants, second trial draw with ``patience = 10`` (not committed), f2c0aa9, ``signoff`` 1.6d
+     - RTL only, 25 of 30, the same survivors; the proofs kept their limits (conflict limit 500, CPU 16 and 20 s)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``doc/verification.rst`` (Mutants of the tracker)
