@@ -3,7 +3,7 @@ Chip integration
 
 Johnstone-Dir is delivered as the hardened top ``dir_top``, with four instances of the bank partition ``dir_bank`` and one of the tracker partition ``dir_tracker`` inside it. It is a strip of 663.552 x 131.76 um that is placed between the home agent column to the north and the CXL controller of its x16 port to the south. The processor contains four instances, which share one register ring. The ports, encodings and registers are specified in :doc:`interface`, and the floorplan and budgets are derived in :doc:`specification`.
 
-The design is not signed off: the tracker's mutant bar is open, and the top's level check with it. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The partitions' figures come from the end-to-end run (``runs/end_to_end.rst``), one ``make signoff`` of commit 63d2a02 from a fresh clone, whose sign-off runs gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the tracker (its mutant bar). The top's figures come from that run's routed top after the top's ECO and Vt stages of commit 312dca8 (the final top), whose whole sign-off run gave SIGNOFF OPEN on the tracker's level alone.
+The design is not signed off: the tracker's mutant bar is open, and the top's level check with it. Each figure below names the run that made it, from the table of runs in ``runs/runs.rst``. The partitions' figures come from the end-to-end run (``runs/end_to_end.rst``), one ``make signoff`` of commit 63d2a02 from a fresh clone, whose sign-off runs gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the tracker (its mutant bar). The top's figures come from that run's routed top after the top's ECO and Vt stages of commit 312dca8 (the final top), whose whole sign-off run gave SIGNOFF OPEN on the tracker's level alone. The second end-to-end run (``runs/end_to_end_2.rst``), one ``make signoff`` of commit 6b8a067 from a fresh clone in one go, gave the same verdicts and the same sign-off figures at every level, and the hand-off views, the generated tables and flat timing below come from it.
 
 Outline and pins
 ----------------
@@ -278,7 +278,7 @@ The partitions are timed alone against budgets at their own pins, set in ``const
      - clock
      - clock
 
-Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path failed, but five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue missed setup by up to 14.6 ps at SS, because a 340 um top net delivered a 1.1 ns edge into the bank (``runs/release.rst``). With the slew limit on every pin of the top (below) and the top's Vt stage, flat timing of the top of 53f4eb0 on the release run's partitions passed in every mode at SS and FF, with setup +24.2 ps at SS and hold +1.2 ps at FF at the least (``runs/dir_top_slew.rst``). Flat timing of the final top on the end-to-end run's partitions passes in every mode and corner but func at SS, where ``scan_in[71]`` misses hold by 0.4 ps at a scan input of u_bank2 (``runs/end_to_end.rst``).
+Each budget is the maximum external delay, and the minimum is zero throughout. The figures were read from the SDC that the hand-off writes for each mode (``make handoff``), and they match ``constraints/partition.tcl``, the partitions' ``ports.tcl`` and the ``[[timing.port]]`` tables of their sign-off configurations. In flat timing of top route 1 the functional setup of ``scan_in[13]`` into ``u_bank0`` missed by 73.8 ps under the earlier split of half a period at each level (``runs/dir_top_route.rst``), which is what the present split of the scan data budget corrects. In flat timing of the release run, built with the present split, no scan path failed, but five functional paths from the tracker's ``fill_data_q`` into u_bank0's fill queue missed setup by up to 14.6 ps at SS, because a 340 um top net delivered a 1.1 ns edge into the bank (``runs/release.rst``). With the slew limit on every pin of the top (below) and the top's Vt stage, flat timing of the top of 53f4eb0 on the release run's partitions passed in every mode at SS and FF, with setup +24.2 ps at SS and hold +1.2 ps at FF at the least (``runs/dir_top_slew.rst``). Flat timing of the final top on the end-to-end run's partitions missed hold by 0.4 ps in func at SS, at a scan input of u_bank2 from ``scan_in[71]`` (``runs/end_to_end.rst``), because the flat session resolved the top's budgets against the mean clock arrival over the registers of both levels, 14 ps earlier than the top's own run. Flat timing now reads the top's constraints as the top's sign-off run resolved them. In the second end-to-end run it passes in every mode and corner, with setup +26.1 ps at SS and hold +2.5 ps at FF at the least (func and mbist, ``scan_in[71]`` into u_bank2), and no pin over the slew limit (``runs/end_to_end_2.rst``). The top's own sign-off reads hold at a partition's input pin up to 17 ps better than flat timing at FF, because the partition's view puts its port wire on the pin as one lumped capacitance: an integrator who times the top through the partitions' views should keep that margin at their input pins.
 
 Slew at partition inputs
 ------------------------
@@ -384,7 +384,7 @@ Hand-off views
      - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
      - ``constraints/NAME/MODE.sdc`` read in OpenROAD on the final database and its SPEF, as sign-off reads it, and written back (``write_sdc``). Budgets are resolved against the mean clock arrival (``-reference_pin``), and times are in ps and loads in fF.
 
-Every view of a level comes from that level's database. ``make handoff`` wrote every view of the three levels, read them back and generated the tables of ``doc/`` from the databases below, on which the last whole sign-off run of each level was made (``runs/end_to_end.rst``, after the top's ECO and Vt stages). In the end-to-end run itself it had passed as well, on that run's top before its ECO stage; in the release run it had stopped at the top's Liberty view, because of the tied-output names that were fixed afterwards. The databases were:
+Every view of a level comes from that level's database. ``make handoff`` wrote every view of the three levels, read them back and generated the tables of ``doc/`` from the databases below, on which the last whole sign-off run of each level was made, in the second end-to-end run (``runs/end_to_end_2.rst``), and passed there. In the end-to-end run itself it had passed as well, on that run's top before its ECO stage; in the release run it had stopped at the top's Liberty view, because of the tied-output names that were fixed afterwards. The databases were:
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +395,16 @@ Every view of a level comes from that level's database. ``make handoff`` wrote e
      - last whole sign-off run
    * - ``dir_bank``
      - ``build/dir_bank/results/asap7/dir_bank/vt/6_final.odb`` and ``.gds`` (``bank_variant`` vt)
-     - end-to-end run
+     - second end-to-end run (6b8a067)
      - SIGNOFF PASS on this database, and PASS with the release bars
    * - ``dir_tracker``
      - ``build/dir_tracker/results/asap7/dir_tracker/eco/6_final.odb`` and ``.gds`` (``tracker_variant`` eco)
-     - end-to-end run
+     - second end-to-end run (6b8a067)
      - SIGNOFF OPEN on this database, its mutant bar pending
    * - ``dir_top``
      - ``build/dir_top/results/asap7/dir_top/vt/6_final.odb`` and ``.gds`` (``top_variant`` vt)
-     - final top: the end-to-end run's top after the ECO and Vt stages of 312dca8, on the partitions' databases above
-     - SIGNOFF OPEN on this database, on the tracker's level alone (``runs/end_to_end.rst``)
+     - second end-to-end run (6b8a067), on the partitions' databases above
+     - SIGNOFF OPEN on this database, on the tracker's level alone (``runs/end_to_end_2.rst``)
 
 The partitions' Liberty views and LEF that ``make handoff`` writes from the same databases are identical to those that the top was built on (``make abstracts``), apart from the library name, which carries the corner. The pin order, the scan chains and the memory test as run are generated into ``doc/`` by the same target (``make handoff-tables``).
 
