@@ -95,3 +95,92 @@ final top's SPEF at FF: func hold +1.5 to +2.5 ps (``scan_in[23]`` into u_bank1 
 ``scan_in[71]`` into u_bank2, whose port buffer ``input266`` is already RVT), shift +8.0 ps. Vt swaps cannot
 give the rest; hold buffers on those paths would need the ECO stage with the partition margin, which was not
 tried.
+
+The run
+-------
+
+One ``make signoff`` of commit ``6b8a067`` from a fresh clone with an empty build folder and an empty HOME,
+started at 09:32 and ended at 13:39 (4 h 07 min, exit 0), in one go. Times of its stages: the bank's sign-off
+run ended at 11:08, the tracker's at 11:44, the top's detailed route at 12:30, its ECO and Vt stages at 12:59,
+the top's sign-off run at 13:23, then ``make checks`` and ``make handoff``. Closing lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed, 654 s
+   SIGNOFF OPEN dir_tracker (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   OPEN  levels       1 of 2 items passed, 0 s
+   SIGNOFF OPEN dir_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS func slow / mbist slow / shift slow / func fast / mbist fast / shift fast
+   SCAN SHIFT PASS dir_top: 92 chains, longest 239
+   MBIST NETLIST PASS: 18 SRAMs passed in 2870 core cycles
+   RESET X PASS: ha_req_ready, ha_rsp_valid, cxl_m2s_req_valid, ring_out_valid and scan_out known through and after reset
+   VT SHARE PASS: SLVT 10.2% of 121712 cells over the block, limit 28.0%
+   HANDOFF SOURCES PASS: every database is the one that its sign-off run judged
+   HANDOFF GDS PASS: dir_top with 5 hardened blocks
+
+The bank's release bars on that run's bank (``signoff run signoff/dir_bank.toml --release``, after the run):
+``SIGNOFF PASS dir_bank: 28 passed``.
+
+Figures of the sign-off runs (``report.json``), equal to those of the first end-to-end run's partitions and of
+the final top of ``312dca8`` (the top's record check compares them with ``runs/signoff.csv`` and passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold, least
+     - port skew
+     - cell area
+     - IR drop
+     - mutants, all / control
+   * - dir_bank
+     - +25.4 ps
+     - +7.3 ps (FF)
+     - 40.7 ps
+     - 2,768 um2
+     - 0.24%
+     - 86.7% / 85.0%
+   * - dir_tracker
+     - +8.8 ps
+     - +5.5 ps (FF)
+     - 29.0 ps
+     - 5,734 um2
+     - 0.66%
+     - 83.3% / 80.0%
+   * - dir_top
+     - +161.9 ps
+     - +8.0 ps (FF)
+     - 14.2 ps
+     - 2,145 um2
+     - 1.55%
+     - 86.7% / 80.0%
+
+The top's Vt stage slowed 13 cells (``ECO: round 0, 13 cells to a slower flavor, hold 0.0080 ns, at partition
+pins 11.6 ps``), as in the trial above, and its routed database before the stages repeats the first run's: the
+top's netlist differs from the final top of ``312dca8`` only in those flavors, and the merged GDS picture
+(``make picture-gds-dir_top``) came out byte for byte equal to ``runs/dir_top_final.png``. Flat timing of the
+run, ``make flat-timing`` inside ``make checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup worst
+     - hold worst
+   * - func and mbist, SS
+     - +26.1 ps
+     - +13.6 ps
+   * - shift, SS
+     - +4,753.4 ps
+     - +25.4 ps
+   * - func and mbist, FF
+     - +372.4 ps
+     - +2.5 ps
+   * - shift, FF
+     - +4,796.5 ps
+     - +8.0 ps
+
+The tracker's mutant bar stays open at 25 of 30, and the top's level check with it. Nothing else is open in
+``signoff`` or in the project's checks.

@@ -659,3 +659,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - not a layout run
      - not a layout run
      - ``doc/verification.rst`` (Mutants of the tracker)
+   * - all levels
+     - second end-to-end run: ``make signoff`` of 6b8a067 from a fresh clone, in one go (4 h 07 min)
+     - GDS at every level; bank SIGNOFF PASS (release bars pass), tracker OPEN (mutants), top OPEN (levels); every project check passes
+     - bank +0.025, tracker +0.009, top +0.162 ns
+     - 0.000 ns
+     - bank +0.007, tracker +0.005, top +0.008 ns
+     - 0
+     - 0
+     - 2,768 / 5,734 / 2,145 um2
+     - as the first end-to-end run
+     - ``end_to_end_2.rst``; flat timing passes, hold +2.5 ps at FF at the least
