@@ -8,35 +8,35 @@ The strip above is the merged GDS of the final top (`runs/end_to_end.rst`), draw
 
 ## Status
 
-The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `312dca8`, the design, constraints and flow of the figures below. They come from the end-to-end run (`runs/end_to_end.rst`): one `make signoff` of commit `63d2a02` from a fresh clone with an empty build folder, which ran in one go in 3 h 42 min. It gave SIGNOFF PASS at the bank (and PASS with the release bars), SIGNOFF OPEN at the tracker on its mutant bar, and SIGNOFF FAIL at the top on one pin over the slew limit (0.338 ns, a net whose extracted capacitance came out 52% above its global-route estimate), on which flat timing at SS failed too. Commit `312dca8` runs the top's ECO stage ahead of its Vt stage, so that slew is repaired on the extracted wires. Both stages were then run on that run's routed top, followed by the top's whole sign-off run, `make checks` and `make handoff`: the top is SIGNOFF OPEN on its level check alone, and every project check passes. `312dca8` changes nothing that the partitions are built from, so its `make signoff` rebuilds them as the run did (the bank and the tracker each repeated an earlier run exactly), but one `make signoff` of `312dca8` in one go has not been run.
+The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. Release 1.0 is commit `6b8a067`, the design, constraints and flow of the figures below. They come from the second end-to-end run (`runs/end_to_end_2.rst`): one `make signoff` of `6b8a067` from a fresh clone with an empty build folder, which ran in one go in 4 h 07 min. It gave SIGNOFF PASS at the bank (and PASS with the release bars, `--release`), SIGNOFF OPEN at the tracker on its mutant bar and SIGNOFF OPEN at the top on its level check alone, and every project check passed on its final netlists: flat timing across both levels in every mode at SS and FF, scan shift through all 92 chains, the memory test of all 18 SRAMs, the four-state reset check, the SLVT share and the hand-off views. Its sign-off figures equal those of the first end-to-end run (`runs/end_to_end.rst`, commit `63d2a02`) and of that run's top after the ECO and Vt stages of `312dca8`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing | end-to-end run |
-| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | end-to-end run |
-| `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | end-to-end run's top with the ECO and Vt stages of `312dca8` |
+| `dir_bank` | SIGNOFF PASS, and PASS with the release bars (`--release`) | nothing | second end-to-end run |
+| `dir_tracker` | SIGNOFF OPEN | the mutant bar, 25 of 30 against 85%, after three attempts | second end-to-end run |
+| `dir_top` | SIGNOFF OPEN | levels only: the tracker's own run is OPEN | second end-to-end run |
 
-Scan shift through all 92 chains, the memory test of all 18 SRAMs, the four-state reset check and the SLVT share pass on the final netlists (`make checks` on that top and the end-to-end run's partitions). Flat timing across both levels passes in every mode and corner but one: in func at SS, one scan input path misses hold by 0.4 ps (below). Each miss of a `signoff` check stands in `signoff/pending` with its figure and cause; the flat-timing miss belongs to a project check, which `signoff/pending` cannot hold (a row there must name a failing `signoff` item), and is listed under Also open below with its figure, cause and run.
+Each miss of a `signoff` check stands in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | host requests per 1,000 cycles, interleaved | 1,000 | 1,000 | bench `+test=workload`, at every level |
 | miss to M2S request, register stages | at most 12 | 10 | bench `+test=latency` |
-| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); 2,870 with 18 of 18 passing on the final scan-inserted netlists | bench `+test=mbist`; `make check-mbist` on the final top, `doc/mbist_run.inc` |
-| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.009 ns, top +0.162 ns | sign-off runs: end-to-end run (partitions), final top (`312dca8`) |
+| memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); 2,870 with 18 of 18 passing on the final scan-inserted netlists | bench `+test=mbist`; `make check-mbist` in the second end-to-end run, `doc/mbist_run.inc` |
+| setup at SS, routed, every mode | no negative slack | bank +0.025 ns, tracker +0.009 ns, top +0.162 ns | sign-off runs of the second end-to-end run |
 | hold at SS and FF, routed, every mode | no negative slack | bank +0.007 ns, tracker +0.005 ns, top +0.008 ns | as above |
 | port skew at the port registers, `core_clk` | at most 0.0588 ns | bank 0.041 ns, tracker 0.029 ns, top 0.014 ns | as above |
 | slew | at most 0.32 ns | bank and tracker met; top worst 0.291 ns (`u_merge.g_bank[1].u_queue.stage_data[25]`), with the limit on every pin, partition pins and ports included | as above |
-| flat timing across both levels, extracted parasitics | no negative slack | fails in func at SS by 0.4 ps of hold on one path (`scan_in[71]` into a scan input of u_bank2); passes in mbist and shift at SS and in every mode at FF: setup +26.1 ps at SS, hold +2.9 ps at FF at the least, no pin over the slew limit | `make flat-timing` on the final top (`312dca8`) and the end-to-end run's partitions |
-| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 1.25% (VDD) / 1.55% (VSS) | sign-off runs of the end-to-end run (partitions) and the final top |
-| DRC and LVS | clean | clean at every level (no marker outside the rules that stock blocks break: 13 at the partitions, 17 at the top) | sign-off runs of the end-to-end run (partitions) and the final top |
-| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given, each `goals` passes | sign-off runs of the end-to-end run (partitions) and the final top |
+| flat timing across both levels, extracted parasitics | no negative slack | passes in every mode at SS and FF: setup +26.1 ps at SS, hold +2.5 ps at FF at the least (`scan_in[71]` into u_bank2), no pin over the slew limit | `make flat-timing` in the second end-to-end run |
+| static IR drop, partition / top | 1.0% / 2.0% | bank 0.24%, tracker 0.66%, top 1.25% (VDD) / 1.55% (VSS) | sign-off runs of the second end-to-end run |
+| DRC and LVS | clean | clean at every level (no marker outside the rules that stock blocks break: 13 at the partitions, 17 at the top) | sign-off runs of the second end-to-end run |
+| die area (outline at 53% starting utilization) | bank 15,474, tracker 10,351, top 87,430 um2 | as given, each `goals` passes | sign-off runs of the second end-to-end run |
 | starting utilization | 53% | bank 53.1%, tracker 52.6%, top hub 53.0% | `scripts/check_floorplan.py` on the placement runs |
-| scan chains | at most 250 flops | 92 chains, 183 to 239 flops, every chain shifts on the final netlists | `make check-scan` on the final top; `doc/scan_chains.inc` |
-| SLVT share | at most 28% of cells | 10.2% of 121,712 cells | `make check-vt-share` on the final netlists (final top at `312dca8`) |
-| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,281 | sign-off runs of the end-to-end run (partitions) and the final top (`synth_cells`) |
-| bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.33% / 97.84% | sign-off runs of the end-to-end run (partitions) and the final top |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | sign-off runs of the end-to-end run (partitions) and the final top |
+| scan chains | at most 250 flops | 92 chains, 183 to 239 flops, every chain shifts on the final netlists | `make check-scan` in the second end-to-end run; `doc/scan_chains.inc` |
+| SLVT share | at most 28% of cells | 10.2% of 121,712 cells | `make check-vt-share` in the second end-to-end run |
+| cells at first synthesis, bank (WAYS = 8) / tracker / top's own logic | about 23,000 / 19,000 / 11,000 | 13,677 / 34,829 / 7,281 | sign-off runs of the second end-to-end run (`synth_cells`) |
+| bench coverage, lines / branches | 90% / 90% | top 99.71% / 98.78%, bank 99.04% / 97.96%, tracker 99.33% / 97.84% | sign-off runs of the second end-to-end run |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 16 of 20, bank 26 of 30 / 17 of 20, tracker 25 of 30 / 16 of 20 | sign-off runs of the second end-to-end run |
 
 WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 41% under its cell estimate at that setting, and its size is reported as measured rather than padded. The tracker is about twice its estimate, mostly in its four eight-deep message queues.
 
@@ -51,11 +51,10 @@ Open, each in `signoff/pending`:
 
 Also open, and not checks of `signoff`:
 
-- Flat timing of the final top, func at SS: hold -0.4 ps from `scan_in[71]` through the top's port buffer `input266` into `u_bank2/read_data[132]`'s scan input. On the end-to-end run's top the same path passed by 4.6 ps with the same data delays: the flat session takes the port budgets from the register nearest the mean clock arrival, which after the ECO stage was a tracker register 4.3 ps earlier than before, and u_bank2's clock came 0.6 ps later (`runs/end_to_end.rst`). The top's own sign-off, which reads the path through u_bank2's view, gives no hold slack below +8.0 ps. No run followed this finding.
-- One `make signoff` of the release commit `312dca8` in one go has not run (the end-to-end run is of `63d2a02`, and the top's ECO and Vt stages of `312dca8` were run on its routed top).
-- The top's global-route stage does not repeat exactly: the end-to-end run's top differs from the top of `53f4eb0` built by the same flow (setup +162 ps against +41 ps at SS, one pin over the slew limit before its ECO stage against none).
+- The top's global-route stage did not repeat exactly between the top of `53f4eb0` and the end-to-end runs (setup +162 ps against +41 ps at SS), for a cause not found; the two end-to-end runs repeated each other.
+- The top reads hold at a partition's input pin through the partition's view up to 17 ps better than flat timing at FF, because the view lumps the partition's port wire on the pin (`runs/end_to_end_2.rst`). The top's Vt stage keeps 20 ps there; two paths (`scan_in[71]`, `scan_in[23]`) sit behind port buffers that already have the slowest flavor, and hold buffers with that margin in the top's ECO stage were not tried.
 
-The smallest margins are in hold: -0.4 ps at SS in func in flat timing (the miss above), +2.9 ps at FF in flat timing and +8.0 ps at FF in the top's own sign-off.
+The smallest margins are in hold: +2.5 ps at FF in flat timing, +5.5 ps at FF in the tracker's own sign-off and +8.0 ps at FF in the top's.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
 
