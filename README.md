@@ -42,12 +42,12 @@ WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 41% 
 
 The RTL was frozen at commit `7527798`. One change followed, at `3aecdf6`, with a timing report as its reason: the tracker's `push_q` drove 81 loads into the enables of the line clock gates, which are clocked about 100 ps before the registers, and four kept register copies now share that load. At 53% starting utilization the frozen netlists give a die of 663.552 x 131.76 um (87,430 um2): bank cores of 125.766 x 118.8 um, a tracker core of 104.328 x 95.04 um and a hub as wide as the tracker, in one row with 8.64 um channels and 5.4 um margins.
 
-Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup and hold (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker), the top's netlist names (tied-output buffers and nets apart, `f723e04`), the slew limit at every pin of the top, partition pins and ports included (`04feaa7`: in the release run, top wires delivered edges of up to 1.1 ns into the partitions, which no check saw), the top's setup and hold (its Vt stage), the top's slew on the extracted wires (its ECO stage, `312dca8`), one `make signoff` from a fresh clone run end to end in one go (`63d2a02`), scan shift and the memory test on the final netlists, one source for the flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
+Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup and hold (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker), the top's netlist names (tied-output buffers and nets apart, `f723e04`), the slew limit at every pin of the top, partition pins and ports included (`04feaa7`: in the release run, top wires delivered edges of up to 1.1 ns into the partitions, which no check saw), the top's setup and hold (its Vt stage), the top's slew on the extracted wires (its ECO stage, `312dca8`), one `make signoff` from a fresh clone run end to end in one go (`63d2a02`, and the release commit `6b8a067`), flat timing across both levels (the top's budgets read as its own run resolves them, `a0401b6`), scan shift and the memory test on the final netlists, one source for the flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
 
 Open, each in `signoff/pending`:
 
-- dir_tracker: mutants, 25 of 30 against 85% (end-to-end run), after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
-- dir_top: levels, because the tracker is OPEN (final top at `312dca8`).
+- dir_tracker: mutants, 25 of 30 against 85% (both end-to-end runs), after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
+- dir_top: levels, because the tracker is OPEN (second end-to-end run).
 
 Also open, and not checks of `signoff`:
 
