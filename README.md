@@ -4,7 +4,7 @@ Johnstone-Dir is the coherence directory between the home agent and the CXL cont
 
 ![dir_top, merged GDS of the final top](runs/dir_top_final.png)
 
-The strip above is the merged GDS of the final top (`runs/end_to_end.rst`), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange.
+The strip above is the merged GDS of the top of the second end-to-end run (`runs/end_to_end_2.rst`, redrawn by `make picture-gds-dir_top` and equal byte for byte to the first run's final top), drawn by `flow/scripts/gds_picture.py`: u_bank0, u_bank1, the hub with the top's own logic (green) north of u_tracker, u_bank2 and u_bank3, with the partitions' cells in blue and the SRAMs in orange.
 
 ## Status
 
