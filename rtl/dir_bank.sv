@@ -22,6 +22,7 @@ module dir_bank
   output logic                        ecc_uncorrectable,
   output logic                        idle,
   output logic                        clearing,
+  input  logic                        clear_start,
   input  logic                        mbist_start,
   output logic                        mbist_done,
   output logic [3:0]                  mbist_pass,
@@ -48,16 +49,19 @@ module dir_bank
 
   // control inputs end in a register, because the strip crossing takes most of their cycle
   logic       mbist_start_q;
+  logic       clear_start_q;
   logic [1:0] ecc_inject_q;
   logic       rsp_credit_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       mbist_start_q <= 1'b0;
+      clear_start_q <= 1'b0;
       ecc_inject_q  <= '0;
       rsp_credit_q  <= 1'b0;
     end else begin
       mbist_start_q <= mbist_start;
+      clear_start_q <= clear_start;
       ecc_inject_q  <= ecc_inject;
       rsp_credit_q  <= rsp_credit;
     end
@@ -605,12 +609,17 @@ module dir_bank
         clear_active     <= 1'b1;
         clear_after_test <= 1'b1;
       end
+    end else if (clear_start_q) begin
+      clear_active <= 1'b1;
+      clear_set    <= '0;
     end else if (clear_active) begin
       clear_set <= clear_set + 1'b1;
       if (clear_set == '1) begin
         clear_active     <= 1'b0;
         clear_after_test <= 1'b0;
-        mbist_done       <= clear_after_test;
+        if (clear_after_test) begin
+          mbist_done <= 1'b1;
+        end
       end
     end
   end

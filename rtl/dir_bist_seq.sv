@@ -5,6 +5,7 @@ module dir_bist_seq
   input  logic                       rst_n,
 
   input  logic                       start,
+  input  logic                       window_clear,
   input  logic [BANKS-1:0]           bank_idle,
   input  logic [BANKS-1:0]           bank_clearing,
   input  logic                       tracker_idle,
@@ -17,6 +18,7 @@ module dir_bist_seq
   input  logic [1:0]                 tracker_pass,
 
   output logic                       mbist_start,
+  output logic                       clear_start,
   output logic                       requests_enabled,
   output logic [2:0]                 state,
   output logic                       passed,
@@ -130,20 +132,28 @@ module dir_bist_seq
     end
   end
 
-  // hold ready low until every bank has been seen clearing after reset and
-  // has finished, and for a whole memory test, taking the enable from the
-  // next state so that ready falls with the start
+  // hold ready low until every bank has been seen clearing after reset or a
+  // window base change and has finished, and for a whole memory test, taking
+  // the enable from the next state so that ready falls with the start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_seen <= '0;
-      cleared    <= 1'b0;
+      clear_start <= 1'b0;
+      clear_seen  <= '0;
+      cleared     <= 1'b0;
     end else begin
-      clear_seen <= clear_seen | bank_clearing;
-      cleared    <= cleared || (&clear_seen && !(|bank_clearing));
+      clear_start <= window_clear;
+      if (window_clear) begin
+        clear_seen <= '0;
+        cleared    <= 1'b0;
+      end else begin
+        clear_seen <= clear_seen | bank_clearing;
+        cleared    <= cleared || (&clear_seen && !(|bank_clearing));
+      end
     end
   end
 
   assign requests_enabled = cleared
+                         && !window_clear
                          && (state_next == BIST_IDLE || state_next == BIST_DONE)
                          && !(|bank_clearing);
 

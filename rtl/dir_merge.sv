@@ -60,7 +60,8 @@ module dir_merge
   logic [RSP_BITS-1:0]              selected_data;
 
   logic                             credit_return;
-  logic                             credit_ignored;
+  logic                             credit_full;
+  logic                             credit_counted;
   logic [CREDIT_BITS-1:0]           credits;
 
   // bank buffers
@@ -186,20 +187,26 @@ module dir_merge
     ha_rsp_data <= selected_data;
   end
 
-  // the credit port register has no reset so that only wire sits in front
-  // of it, and a pulse sampled in reset meets a full count and is dropped
+  // the credit port register has no reset so that only wire sits in front of it
   always_ff @(posedge clk) begin
     credit_return <= ha_rsp_credit;
   end
 
   // home agent response credits
-  assign credit_ignored = credits == CREDIT_BITS'(HA_RSP_CREDITS) && !any_grant;
+  // A pulse is judged against the count that the home agent sees at the edge that
+  // samples it, with the response sampled at that edge taken. That count is the
+  // register plus the pulse counted in the same cycle, before the cycle's grant, and
+  // credit_full keeps it beside the port register. It is set in reset, so a pulse
+  // sampled in reset is dropped.
+  assign credit_counted = credit_return && !credit_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= CREDIT_BITS'(HA_RSP_CREDITS);
+      credit_full <= 1'b1;
+      credits     <= CREDIT_BITS'(HA_RSP_CREDITS);
     end else begin
-      credits <= credits + CREDIT_BITS'(credit_return && !credit_ignored) - CREDIT_BITS'(any_grant);
+      credit_full <= credits + CREDIT_BITS'(credit_counted) == CREDIT_BITS'(HA_RSP_CREDITS);
+      credits     <= credits + CREDIT_BITS'(credit_counted) - CREDIT_BITS'(any_grant);
     end
   end
 

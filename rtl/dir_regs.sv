@@ -28,6 +28,7 @@ module dir_regs
   output logic                          bist_start,
 
   output logic [WINDOW_BITS-1:0]        window_base,
+  output logic                          window_clear,
   output logic [BANKS-1:0][1:0]         ecc_inject
 );
 
@@ -52,11 +53,18 @@ module dir_regs
   assign bist_start   = write_enable && access_address == REG_BIST_CONTROL && access_data[0];
 
   // window base
+  // The entries' tags hold no window bits, so a write that changes the base
+  // clears the directory.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_base <= '0;
-    end else if (write_enable && access_address == REG_WINDOW_BASE) begin
-      window_base <= access_data[WINDOW_BITS-1:0];
+      window_base  <= '0;
+      window_clear <= 1'b0;
+    end else begin
+      window_clear <= write_enable && access_address == REG_WINDOW_BASE
+                   && access_data[WINDOW_BITS-1:0] != window_base;
+      if (write_enable && access_address == REG_WINDOW_BASE) begin
+        window_base <= access_data[WINDOW_BITS-1:0];
+      end
     end
   end
 

@@ -102,6 +102,8 @@ module dir_top
   logic                                 merge_empty;
 
   logic [WINDOW_BITS-1:0]               window_base;
+  logic                                 window_clear;
+  logic                                 clear_start;
   logic                                 requests_enabled;
   logic                                 mbist_start;
   logic                                 bist_start;
@@ -298,6 +300,7 @@ module dir_top
     .bist_cycles            (bist_cycles),
     .bist_start             (bist_start),
     .window_base            (window_base),
+    .window_clear           (window_clear),
     .ecc_inject             (bank_ecc_inject)
   );
 
@@ -306,6 +309,7 @@ module dir_top
     .clk              (core_clk),
     .rst_n            (top_rst_n),
     .start            (bist_start),
+    .window_clear     (window_clear),
     .bank_idle        (station_bank_idle),
     .bank_clearing    (station_clearing),
     .tracker_idle     (station_tracker_idle),
@@ -316,6 +320,7 @@ module dir_top
     .tracker_done     (station_tracker_done),
     .tracker_pass     (station_tracker_pass),
     .mbist_start      (mbist_start),
+    .clear_start      (clear_start),
     .requests_enabled (requests_enabled),
     .state            (bist_state),
     .passed           (bist_passed),
@@ -345,6 +350,7 @@ module dir_top
     .ecc_uncorrectable (bank_ecc_uncorrectable[0]),
     .idle              (bank_idle[0]),
     .clearing          (bank_clearing[0]),
+    .clear_start       (clear_start),
     .mbist_start       (mbist_start),
     .mbist_done        (bank_mbist_done[0]),
     .mbist_pass        (bank_mbist_pass[0]),
@@ -373,6 +379,7 @@ module dir_top
     .ecc_uncorrectable (bank_ecc_uncorrectable[1]),
     .idle              (bank_idle[1]),
     .clearing          (bank_clearing[1]),
+    .clear_start       (clear_start),
     .mbist_start       (mbist_start),
     .mbist_done        (bank_mbist_done[1]),
     .mbist_pass        (bank_mbist_pass[1]),
@@ -401,6 +408,7 @@ module dir_top
     .ecc_uncorrectable (bank_ecc_uncorrectable[2]),
     .idle              (bank_idle[2]),
     .clearing          (bank_clearing[2]),
+    .clear_start       (clear_start),
     .mbist_start       (mbist_start),
     .mbist_done        (bank_mbist_done[2]),
     .mbist_pass        (bank_mbist_pass[2]),
@@ -429,6 +437,7 @@ module dir_top
     .ecc_uncorrectable (bank_ecc_uncorrectable[3]),
     .idle              (bank_idle[3]),
     .clearing          (bank_clearing[3]),
+    .clear_start       (clear_start),
     .mbist_start       (mbist_start),
     .mbist_done        (bank_mbist_done[3]),
     .mbist_pass        (bank_mbist_pass[3]),

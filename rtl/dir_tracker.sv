@@ -609,6 +609,7 @@ module dir_tracker
   logic                       m2s_send;
   logic [M2S_CREDIT_BITS-1:0] m2s_credits;
   logic                       m2s_credit_back;
+  logic                       m2s_credit_full;
   logic                       m2s_is_invalidate;
   logic [LINE_WIDTH-1:0]      m2s_line;
   logic [1:0]                 m2s_invalidate_meta;
@@ -636,7 +637,9 @@ module dir_tracker
   assign m2s_issue       = |m2s_request && m2s_credits != '0;
   assign fast_read       = message_miss && !miss_pending && !(|m2s_request) && m2s_credits != '0;
   assign m2s_send        = m2s_issue || fast_read;
-  assign m2s_credit_back = m2s_credit_q && (m2s_credits != M2S_CREDIT_BITS'(M2S_CREDITS) || m2s_send);
+  // a pulse is judged against the count that the controller sees at the edge that
+  // samples it, as in the response merge
+  assign m2s_credit_back = m2s_credit_q && !m2s_credit_full;
 
   always_comb begin
     m2s_line            = '0;
@@ -655,11 +658,13 @@ module dir_tracker
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      m2s_valid_q <= 1'b0;
-      m2s_credits <= M2S_CREDIT_BITS'(M2S_CREDITS);
+      m2s_valid_q     <= 1'b0;
+      m2s_credit_full <= 1'b1;
+      m2s_credits     <= M2S_CREDIT_BITS'(M2S_CREDITS);
     end else begin
-      m2s_valid_q <= m2s_send;
-      m2s_credits <= m2s_credits - M2S_CREDIT_BITS'(m2s_send) + M2S_CREDIT_BITS'(m2s_credit_back);
+      m2s_valid_q     <= m2s_send;
+      m2s_credit_full <= m2s_credits + M2S_CREDIT_BITS'(m2s_credit_back) == M2S_CREDIT_BITS'(M2S_CREDITS);
+      m2s_credits     <= m2s_credits - M2S_CREDIT_BITS'(m2s_send) + M2S_CREDIT_BITS'(m2s_credit_back);
     end
   end
 

@@ -38,7 +38,7 @@ input_ns = [0.0, 0.882]
 output_ns = [0.0, 0.882]
 
 [[timing.port]]
-name = ["req_*", "rsp_*", "msg_*", "token_*", "fill_*", "ecc_*", "idle", "clearing", "mbist_*"]
+name = ["req_*", "rsp_*", "msg_*", "token_*", "fill_*", "ecc_*", "idle", "clear*", "mbist_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.941]

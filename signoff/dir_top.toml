@@ -175,7 +175,19 @@ reason = "request and answer words held still from before the request or acknowl
 
 [[crossing]]
 scheme = "static"
-from = ["u_tracker.cxl_m2s_req_data*", "u_tracker.rsp_data*", "u_bank0.rsp_data*", "u_bank1.rsp_data*", "u_bank2.rsp_data*", "u_bank3.rsp_data*"]
+from = ["u_tracker.rsp_data[0]", "u_tracker.rsp_data[1]", "u_tracker.rsp_data[2]", "u_tracker.rsp_data[3]",
+  "u_bank0.rsp_data[0]", "u_bank0.rsp_data[1]", "u_bank0.rsp_data[2]", "u_bank0.rsp_data[3]", "u_bank1.rsp_data[0]",
+  "u_bank1.rsp_data[1]", "u_bank1.rsp_data[2]", "u_bank1.rsp_data[3]", "u_bank2.rsp_data[0]", "u_bank2.rsp_data[1]",
+  "u_bank2.rsp_data[2]", "u_bank2.rsp_data[3]", "u_bank3.rsp_data[0]", "u_bank3.rsp_data[1]", "u_bank3.rsp_data[2]",
+  "u_bank3.rsp_data[3]", "u_tracker.cxl_m2s_req_data[0]", "u_tracker.cxl_m2s_req_data[1]",
+  "u_tracker.cxl_m2s_req_data[2]", "u_tracker.cxl_m2s_req_data[3]", "u_tracker.cxl_m2s_req_data[4]",
+  "u_tracker.cxl_m2s_req_data[5]", "u_tracker.cxl_m2s_req_data[6]", "u_tracker.cxl_m2s_req_data[58]",
+  "u_tracker.cxl_m2s_req_data[59]", "u_tracker.cxl_m2s_req_data[60]", "u_tracker.cxl_m2s_req_data[61]",
+  "u_tracker.cxl_m2s_req_data[62]", "u_tracker.cxl_m2s_req_data[63]", "u_tracker.cxl_m2s_req_data[64]",
+  "u_tracker.cxl_m2s_req_data[65]", "u_tracker.cxl_m2s_req_data[66]", "u_tracker.cxl_m2s_req_data[67]",
+  "u_tracker.cxl_m2s_req_data[68]", "u_tracker.cxl_m2s_req_data[71]", "u_tracker.cxl_m2s_req_data[72]",
+  "u_tracker.cxl_m2s_req_data[73]", "u_tracker.cxl_m2s_req_data[74]", "u_tracker.cxl_m2s_req_data[75]",
+  "u_tracker.cxl_m2s_req_data[77]", "u_tracker.cxl_m2s_req_data[78]", "u_tracker.cxl_m2s_req_data[79]"]
 reason = "the partitions drive the status bits of their responses and the fixed M2S header fields (LD-ID, TC, spare, upper Tag bits, SnpType, MetaField, MemOpcode bits 3 to 1) from tie cells, so their timing views have no arc to those pins and the bits never change"
 
 [[coverage.exclude]]

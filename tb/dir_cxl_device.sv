@@ -13,12 +13,10 @@ module dir_cxl_device
   output logic [31:0] cxl_s2m_drs_data
 );
 
-  logic credit_is_extra;
   logic repeat_drs;
   logic repeat_ndr;
 
   initial begin
-    credit_is_extra = 1'b0;
     repeat_drs = 1'b0;
     repeat_ndr = 1'b0;
     cxl_m2s_req_credit = 1'b0;
@@ -50,11 +48,10 @@ module dir_cxl_device
     answers.delete(index);
   endfunction
 
-  // requests and credits
+  // requests and credits, counted as at the home agent
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       cxl_m2s_req_credit <= 1'b0;
-      credit_is_extra <= 1'b0;
     end else begin
       if (cxl_m2s_req_valid) begin
         take_m2s(cxl_m2s_req_data);
@@ -64,21 +61,20 @@ module dir_cxl_device
           fail($sformatf("%0d M2S requests sent against %0d credits", m2s_uncredited, M2S_CREDITS));
         end
       end
-      if (cxl_m2s_req_credit && !credit_is_extra) begin
+      if (cxl_m2s_req_credit && m2s_uncredited > 0) begin
         m2s_uncredited--;
       end
-      if (m2s_owed > 0 && (m2s_credit_mode == CREDIT_PROMPT ||
-                           (m2s_credit_mode == CREDIT_RANDOM && random_percent(m2s_credit_percent)))) begin
+      if (m2s_surplus_edge == core_cycle + 1) begin
+        cxl_m2s_req_credit <= 1'b1;
+      end else if (m2s_owed > 0 && (m2s_credit_mode == CREDIT_PROMPT ||
+                                    (m2s_credit_mode == CREDIT_RANDOM && random_percent(m2s_credit_percent)))) begin
         m2s_owed--;
         cxl_m2s_req_credit <= 1'b1;
-        credit_is_extra <= 1'b0;
       end else if (m2s_owed == 0 && extra_m2s_credits > 0) begin
         extra_m2s_credits--;
         cxl_m2s_req_credit <= 1'b1;
-        credit_is_extra <= 1'b1;
       end else begin
         cxl_m2s_req_credit <= 1'b0;
-        credit_is_extra <= 1'b0;
       end
     end
   end

@@ -13,13 +13,11 @@ module dir_home_agent
 );
 
   request_t presented = '0;
-  logic     credit_is_extra;
 
   initial begin
     ha_req_valid = 1'b0;
     ha_req_data = '0;
     ha_rsp_credit = 1'b0;
-    credit_is_extra = 1'b0;
     home_snoops_at_reset = !$test$plusargs("home_drops");
   end
 
@@ -58,10 +56,11 @@ module dir_home_agent
   end
 
   // responses and credits
+  // A credit that would take the block above its initial count is ignored, so the count stops at zero here. A
+  // response sampled at the same edge is counted first, because both take effect at that edge.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       ha_rsp_credit <= 1'b0;
-      credit_is_extra <= 1'b0;
     end else begin
       if (ha_rsp_valid) begin
         take_response(rsp_t'(ha_rsp_data));
@@ -72,21 +71,20 @@ module dir_home_agent
                          HA_RSP_CREDITS));
         end
       end
-      if (ha_rsp_credit && !credit_is_extra) begin
+      if (ha_rsp_credit && rsp_uncredited > 0) begin
         rsp_uncredited--;
       end
-      if (rsp_owed > 0 && (rsp_credit_mode == CREDIT_PROMPT ||
-                           (rsp_credit_mode == CREDIT_RANDOM && random_percent(rsp_credit_percent)))) begin
+      if (rsp_surplus_edge == core_cycle + 1) begin
+        ha_rsp_credit <= 1'b1;
+      end else if (rsp_owed > 0 && (rsp_credit_mode == CREDIT_PROMPT ||
+                                    (rsp_credit_mode == CREDIT_RANDOM && random_percent(rsp_credit_percent)))) begin
         rsp_owed--;
         ha_rsp_credit <= 1'b1;
-        credit_is_extra <= 1'b0;
       end else if (rsp_owed == 0 && extra_rsp_credits > 0) begin
         extra_rsp_credits--;
         ha_rsp_credit <= 1'b1;
-        credit_is_extra <= 1'b1;
       end else begin
         ha_rsp_credit <= 1'b0;
-        credit_is_extra <= 1'b0;
       end
     end
   end

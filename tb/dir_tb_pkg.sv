@@ -194,6 +194,7 @@ package dir_tb_pkg;
   int unsigned extra_rsp_credits = 0;
   int unsigned rsp_owed = 0;
   int unsigned rsp_uncredited = 0;
+  logic [63:0] rsp_surplus_edge = '0;
   logic [63:0] last_response_latency = '0;
   request_t last_response_request = '0;
   answered_t answered_log [$];
@@ -420,6 +421,7 @@ package dir_tb_pkg;
   int unsigned m2s_owed = 0;
   int unsigned extra_m2s_credits = 0;
   int unsigned m2s_uncredited = 0;
+  logic [63:0] m2s_surplus_edge = '0;
   int unsigned m2s_outstanding = 0;
   int unsigned m2s_outstanding_peak = 0;
   int unsigned m2s_count = 0;
@@ -546,6 +548,16 @@ package dir_tb_pkg;
       end
     end
     return count;
+  endfunction
+
+  // edge at which the device sampled the first M2S request of a line, or 0
+  function automatic logic [63:0] first_m2s_cycle(logic [3:0] opcode, line_t line);
+    foreach (m2s_log[i]) begin
+      if (m2s_log[i].opcode == opcode && m2s_log[i].line == line) begin
+        return m2s_log[i].cycle;
+      end
+    end
+    return '0;
   endfunction
 
   function automatic logic [1:0] last_inv_meta(line_t line);

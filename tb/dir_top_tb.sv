@@ -256,6 +256,20 @@ module dir_top_tb;
     wait_cycles(8);
   endtask
 
+  // every credit owed returned and sampled
+  task automatic wait_credits_back();
+    int waited;
+    waited = 0;
+    while (rsp_owed > 0 || m2s_owed > 0) begin
+      step();
+      waited++;
+      if (waited > 5000) begin
+        abort($sformatf("%0d response and %0d M2S credits still owed", rsp_owed, m2s_owed));
+      end
+    end
+    wait_cycles(2);
+  endtask
+
   task automatic wait_m2s(logic [3:0] opcode, line_t line, int count = 1);
     int waited;
     waited = 0;
@@ -264,6 +278,29 @@ module dir_top_tb;
       waited++;
       if (waited > 5000) begin
         abort($sformatf("no M2S %s for line %h", opcode == M2S_MEM_RD ? "MemRd" : "MemInv", line));
+      end
+    end
+  endtask
+
+  // the edge at which a cluster's request for a line was accepted
+  task automatic wait_accepted(int cluster, line_t line, output logic [63:0] cycle);
+    int  waited;
+    bit  found;
+    waited = 0;
+    found = 1'b0;
+    while (!found) begin
+      foreach (pending[tag]) begin
+        if (pending[tag].cluster == cluster[CLUSTER_BITS-1:0] && pending[tag].line == line) begin
+          cycle = pending[tag].accept_cycle;
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        step();
+        waited++;
+        if (waited > 5000) begin
+          abort($sformatf("request of line %h by cluster %0d not accepted", line, cluster));
+        end
       end
     end
   endtask

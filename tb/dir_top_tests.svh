@@ -799,8 +799,112 @@ task automatic parked_on_last_entry();
   end
 endtask
 
+// one surplus credit pulse swept over the first transfer of a port that holds all its credits
+// Each offset is read back from the edge of the observed transfer and tried again if the latency moved, so the
+// expectation does not rest on the pipeline depth.
+task automatic surplus_credits(bit m2s);
+  line_t       lines [21];
+  logic [63:0] accept;
+  logic [63:0] pulse;
+  logic [63:0] sampled;
+  int          latency;
+  int          offset;
+  int          round;
+  int unsigned start_count;
+  int unsigned further;
+  int unsigned expected;
+  string       item;
+
+  item = m2s ? "MemRd" : "response";
+  latency = -1;
+  round = 0;
+  for (int shift = -4; shift <= 2; shift++) begin
+    offset = shift - 1;
+    for (int attempt = 0; attempt < 3 && offset != shift; attempt++) begin
+
+      // hits on warm lines, or misses on lines of their own in each round
+      for (int i = 0; i < 21; i++) begin
+        lines[i] = m2s ? make_line(i % BANKS, 100 + (6 * round + i / BANKS) % 96, 64 + round)
+                       : make_line(i % BANKS, 220 + i / BANKS, 50);
+      end
+      round++;
+      wait_quiet();
+      wait_credits_back();
+      if (rsp_uncredited != 0 || m2s_uncredited != 0) begin
+        fail($sformatf("%0d responses and %0d M2S requests uncredited before the sweep step", rsp_uncredited,
+                       m2s_uncredited));
+      end
+      if (m2s) begin
+        m2s_credit_mode = CREDIT_HOLD;
+        expect_request(HA_RD_SHARED, 1, lines[0], RSP_DEVICE, '0);
+      end else begin
+        rsp_credit_mode = CREDIT_HOLD;
+        expect_request(HA_RD_SHARED, 1, lines[0], RSP_DIRECTORY, '0);
+      end
+      wait_accepted(1, lines[0], accept);
+
+      // the first round only measures the latency, with the pulse well after the transfer
+      pulse = accept + 64'(latency < 0 ? 40 : latency + shift);
+      if (pulse <= core_cycle) begin
+        abort($sformatf("credit pulse at edge %0d is already past", pulse));
+      end
+      if (m2s) begin
+        m2s_surplus_edge = pulse;
+        wait_m2s(M2S_MEM_RD, lines[0]);
+      end else begin
+        rsp_surplus_edge = pulse;
+        while (pair_busy.exists(pair_key(1, lines[0]))) begin
+          step();
+        end
+      end
+      wait_until_cycle(pulse + 1);
+      sampled = m2s ? first_m2s_cycle(M2S_MEM_RD, lines[0]) : answer_of(lines[0], 1).cycle;
+      offset = int'(pulse - sampled);
+
+      // further transfers with no credit returned
+      start_count = m2s ? m2s_count : response_count;
+      for (int i = 1; i < 21; i++) begin
+        expect_request(HA_RD_SHARED, 1, lines[i], m2s ? RSP_DEVICE : RSP_DIRECTORY, '0);
+      end
+      wait_cycles(200);
+      further = (m2s ? m2s_count : response_count) - start_count;
+      expected = (m2s ? M2S_CREDITS : HA_RSP_CREDITS) - 1 + (offset >= 0 ? 1 : 0);
+      note($sformatf("credit pulse %0d edges from the %s's valid: %0d further", offset, item, further));
+      if (further != expected) begin
+        fail($sformatf("credit pulse %0d edges from the %s's valid: %0d further transfers with no credit returned, expected %0d",
+                       offset, item, further, expected));
+      end
+      latency = int'(sampled - accept);
+      m2s_surplus_edge = '0;
+      rsp_surplus_edge = '0;
+      m2s_credit_mode = CREDIT_PROMPT;
+      rsp_credit_mode = CREDIT_PROMPT;
+      wait_answered();
+    end
+    if (offset != shift) begin
+      fail($sformatf("no credit pulse placed %0d edges from the %s's valid in three attempts", shift, item));
+    end
+  end
+  wait_quiet();
+  wait_credits_back();
+endtask
+
+task automatic surplus_credit_pulses();
+  device_latency_min = 4;
+  device_latency_max = 8;
+  for (int i = 0; i < 21; i++) begin
+    access(HA_RD_SHARED, 1, make_line(i % BANKS, 220 + i / BANKS, 50), RSP_DEVICE, '0);
+  end
+  section("surplus response credit around the first response");
+  surplus_credits(1'b0);
+  section("surplus M2S credit around the first MemRd");
+  surplus_credits(1'b1);
+endtask
+
 // credit starvation and back-pressure
 task automatic test_backpressure();
+  surplus_credit_pulses();
+
   device_latency_min = 1;
   device_latency_max = 40;
   traffic_sets = 4;
@@ -1250,6 +1354,96 @@ task automatic line_zero_fill();
   end
 endtask
 
+// a window base write that changes the value clears the directory, and one of the value held changes nothing
+task automatic change_window(logic [WINDOW_BITS-1:0] base, bit clears);
+  logic [WINDOW_BITS-1:0] old_base;
+  logic [31:0]            status;
+  bit                     written;
+  bit                     ready_fell;
+  bit                     clear_seen;
+  int                     polls;
+
+  old_base = window_base;
+  written = 1'b0;
+  ready_fell = 1'b0;
+  clear_seen = 1'b0;
+  polls = 0;
+  status = '0;
+  fork
+    begin
+      set_window(base);
+      while (status[3:0] != 4'hd && polls < 40) begin
+        read_register(REG_STATUS, status);
+        clear_seen |= status[1];
+        polls++;
+      end
+      written = 1'b1;
+    end
+    begin
+      while (!written) begin
+        step();
+        ready_fell |= !ha_req_ready;
+      end
+    end
+  join
+  if (status[3:0] != 4'hd) begin
+    fail($sformatf("STATUS %h after %0d reads following the window base write", status, polls));
+  end
+  if (clears && !(ready_fell && clear_seen)) begin
+    fail($sformatf("window base %h written over %h: ha_req_ready fell %b, STATUS bit 1 seen %b, expected a directory clear",
+                   base, old_base, ready_fell, clear_seen));
+  end
+  if (!clears && (ready_fell || clear_seen)) begin
+    fail($sformatf("window base %h written with its own value: ha_req_ready fell %b, STATUS bit 1 seen %b",
+                   base, ready_fell, clear_seen));
+  end
+endtask
+
+// an entry of one window must not answer for the line with the same low bits in the next
+task automatic window_change();
+  logic [WINDOW_BITS-1:0] first;
+  logic [WINDOW_BITS-1:0] second;
+  line_t                  old_line;
+  line_t                  new_line;
+
+  section("window base changed with an entry held");
+  first = window_base;
+  second = first ^ 15'h0a3;
+  old_line = make_line(1, 77, 9);
+  access(HA_RD_OWN, 3, old_line, RSP_DEVICE, '0);
+  wait_quiet();
+  check_register(REG_STATUS, 32'hf, 32'hd);
+  change_window(second, 1'b1);
+
+  // same bits 30:0 as the held line, held as Any in the device
+  new_line = make_line(1, 77, 9);
+  device_meta[new_line] = META_ANY;
+  host_grant(new_line, 1, 1'b1);
+  access(HA_RD_OWN, 7, new_line, RSP_DEVICE, all_but(7));
+  if (count_m2s(M2S_MEM_RD, new_line) != 1) begin
+    fail($sformatf("line %h in the new window: %0d MemRd, expected one", new_line,
+                   count_m2s(M2S_MEM_RD, new_line)));
+  end
+  wait_quiet();
+
+  section("old window written back");
+  change_window(first, 1'b1);
+  access(HA_RD_SHARED, 5, old_line, RSP_DEVICE, all_but(5));
+  if (count_m2s(M2S_MEM_RD, old_line) != 2) begin
+    fail($sformatf("line %h read again in its window: %0d MemRd in all, expected 2", old_line,
+                   count_m2s(M2S_MEM_RD, old_line)));
+  end
+  wait_quiet();
+
+  section("window base written with the value held");
+  change_window(first, 1'b0);
+  access(HA_RD_SHARED, 6, old_line, RSP_DIRECTORY, '0);
+  if (count_m2s(M2S_MEM_RD, old_line) != 2) begin
+    fail($sformatf("line %h after a write of the same window base: %0d MemRd in all, expected 2", old_line,
+                   count_m2s(M2S_MEM_RD, old_line)));
+  end
+endtask
+
 // malformed inputs and the ring node
 task automatic test_errors();
   line_t       line;
@@ -1324,7 +1518,7 @@ task automatic test_errors();
   check_register(REG_S2M_DROPPED, 32'hffff, 0);
 
   section("window and opcode errors");
-  set_window(15'h2a5);
+  change_window(15'h2a5, 1'b1);
   check_register(REG_WINDOW_BASE, 32'h7fff, 32'h2a5);
   line = make_line(0, 72, 5);
   line[45:31] = 15'h0;
@@ -1342,8 +1536,9 @@ task automatic test_errors();
   check_register(REG_REQUEST_ERRORS, 32'hffff, 6);
   write_register(REG_REQUEST_ERRORS, 0);
   check_register(REG_REQUEST_ERRORS, 32'hffff, 0);
-  set_window(15'h0);
-  check_register(REG_STATUS, 32'hf, 32'hd);
+  change_window(15'h0, 1'b1);
+
+  window_change();
 
   section("error burst with response credits withheld");
   wait_quiet();

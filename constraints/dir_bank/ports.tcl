@@ -11,5 +11,5 @@ crossing_budget $core {token_valid token_entry fill_valid fill_data}
 # counters and status
 crossing_budget $core {ecc_inject ecc_corrected ecc_uncorrectable idle clearing}
 
-# memory test
-crossing_budget $core {mbist_start mbist_done mbist_pass}
+# memory test and directory clear
+crossing_budget $core {mbist_start mbist_done mbist_pass clear_start}

@@ -37,14 +37,19 @@ for {set chain 0} {$chain < [llength [get_ports scan_in]]} {incr chain} {
 }
 port_budget $core $core_half $core_scan
 port_budget $ring $ring_half "scan_in\[$ring_chain\] scan_out\[$ring_chain\]"
+# scan_en also reaches the ring_clk flops, so it keeps the ring chain's budget against ring_clk
+set_input_delay {*}$ring -add_delay -max $ring_half [get_ports scan_en]
+set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
 
 # tied partition outputs
 # The partitions drive the status bits of their responses and the fixed M2S header fields from tie cells,
 # and their timing views have no arc to those pins, so the registers and ports behind them would be left
-# unconstrained. Each of these pins is 0 in every mode.
-set tied_pins [get_pins -quiet {u_bank*/rsp_data[0] u_bank*/rsp_data[1] u_bank*/rsp_data[2] u_bank*/rsp_data[3]
-  u_tracker/rsp_data[0] u_tracker/rsp_data[1] u_tracker/rsp_data[2] u_tracker/rsp_data[3]}]
+# unconstrained. A tracker response has status 1 and a bank response status 0, and every fixed header
+# field is 0.
+set_case_analysis 1 [get_pins -quiet {u_tracker/rsp_data[0]}]
+set tied_low [get_pins -quiet {u_bank*/rsp_data[0] u_bank*/rsp_data[1] u_bank*/rsp_data[2] u_bank*/rsp_data[3]
+  u_tracker/rsp_data[1] u_tracker/rsp_data[2] u_tracker/rsp_data[3]}]
 foreach bit {0 1 2 3 4 5 6 58 59 60 61 62 63 64 65 66 67 68 71 72 73 74 75 77 78 79} {
-  lappend tied_pins {*}[get_pins -quiet "u_tracker/cxl_m2s_req_data\[$bit\]"]
+  lappend tied_low {*}[get_pins -quiet "u_tracker/cxl_m2s_req_data\[$bit\]"]
 }
-set_case_analysis 0 $tied_pins
+set_case_analysis 0 $tied_low

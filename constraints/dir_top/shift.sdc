@@ -6,8 +6,8 @@ source [file join $sdc_dir .. variation.tcl]
 
 # test_mode bypasses both reset synchronizers in shift mode, so no register is reset
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes its scan input and every clock gate is open in shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free and keeps its port budgets, so its tree across the strip to the
+# partitions' pins and to every scan flop and clock-gate test enable is timed at the shift period
 
 source [file join $sdc_dir ports.tcl]
 source [file join $sdc_dir crossings.tcl]
