@@ -138,7 +138,7 @@ The four instances are placed on the processor's register ring in series, each i
    * - 3 (reserved)
      - Passed unchanged.
 
-An instance is addressed by its position on the ring, counted from 0 at the first node after the ring master, and other nodes that follow the same rule count in the position too. The response of an instance has hop count zero, the request's register address and status 0 (done), 1 (busy) or 2 (no such register). A read response carries the register value and a write response the value written. An instance answers one request at a time, and a request that arrives while one is in progress is answered at once with status 1. The master must therefore wait for the response of one request before it sends the next to the same instance.
+An instance is addressed by its position on the ring, counted from 0 at the first node after the ring master, and other nodes that follow the same rule count in the position too. The response of an instance has hop count zero, the request's register address and status 0 (done), 1 (busy) or 2 (no such register). A read response carries the register value and a write response the request's data. An instance answers one request at a time, and a request that arrives while one is in progress is answered at once with status 1. The master must therefore wait for the response of one request before it sends the next to the same instance.
 
 The ring budgets give each side half of the 5 ns cycle, so a budget alone leaves no time for the chip's wire from one instance's ``ring_out`` to the next one's ``ring_in``. That wire is timed at chip level with the delays of the Liberty views. The block's own ring paths are about 300 um of repeated wire each, and in the placed top (top run 5) the worst ``ring_out_data`` path arrives 513 ps after its clock edge, which leaves 1.95 ns of its budget. No routed figure has been taken for this path.
 
@@ -198,7 +198,7 @@ The partitions are timed alone against budgets at their own pins, set in ``const
      - func
      - mbist
      - shift
-   * - ``req_valid``, ``req_data``, ``rsp_credit``, ``token_valid``, ``token_entry``, ``fill_valid``, ``fill_data``, ``ecc_inject``, ``mbist_start``
+   * - ``req_valid``, ``req_data``, ``rsp_credit``, ``token_valid``, ``token_entry``, ``fill_valid``, ``fill_data``, ``ecc_inject``, ``clear_start``, ``mbist_start``
      - in
      - 764 ps
      - 764 ps

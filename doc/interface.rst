@@ -154,7 +154,7 @@ Field layouts
      - fields, most significant first
    * - ``ha_req_data``
      - opcode [69:66], requesting cluster [65:61], host tag [60:46], line address [45:0]
-   * - ``ha_rsp_data``
+   * - ``ha_rsp_data``, ``rsp_t``
      - host tag [55:41], requesting cluster [40:36], snoop vector [35:4], status [3:0]
    * - ``cxl_m2s_req_data``
      - MemOpcode [79:76], SnpType [75:73], MetaField [72:71], MetaValue [70:69], Tag [68:53], Address [52:7], LD-ID [6:3], TC [2:1], spare [0]
@@ -164,8 +164,16 @@ Field layouts
      - Opcode [31:29], MetaField [28:27], MetaValue [26:25], Tag [24:9], Poison [8], LD-ID [7:4], DevLoad [3:2], spare [1:0]
    * - ``ring_in_data``, ``ring_out_data``
      - hop count [47:44], command [43:42], status [41:40], register address [39:32], data [31:0]
+   * - ``bank_req_t``
+     - opcode [50:49], requesting cluster [48:44], host tag [43:29], tag [28:8], set [7:0]
+   * - ``bank_msg_t``
+     - kind [91:90], entry [89:85], wait_entry [84:80], opcode [79:78], requesting cluster [77:73], host tag [72:58], tag [57:37], set [36:29], victim valid [28], victim state [27:26], victim tag [25:5], victim entry [4:0]
+   * - ``fill_t``
+     - kind [68], entry [67:63], tag [62:42], set [41:34], state [33:32], sharers [31:0]
+   * - ``replay_t``
+     - kind [68], entry [67:63], tag [62:42], set [41:34], opcode [33:32], requesting cluster [31:27], host tag [26:12], spare [11:0]
 
-The line address holds bits 51 to 6 of the byte address. It splits into the bank (bits 1:0), the set (bits 9:2), the tag (bits 30:10) and the window (bits 45:31).
+The line address holds bits 51 to 6 of the byte address. It splits into the bank (bits 1:0), the set (bits 9:2), the tag (bits 30:10) and the window (bits 45:31). The last five layouts are those of the partition ports, whose tag and set are these bits of the line and whose bank is that of the port. A field that a message kind does not use is free, and the spare bits of a replay are zero.
 
 Encodings
 ---------
@@ -200,6 +208,18 @@ Encodings
    * -
      - 9
      - unknown opcode
+   * - bank request opcode
+     - 0, 1, 2
+     - RdShared, RdOwn, Evict (3 is not used)
+   * - directory state
+     - 0, 1, 2, 3
+     - I, S, E, P
+   * - message kind
+     - 0, 1, 2, 3
+     - MISS, PHIT, RELEASE, FILL_DONE
+   * - fill or replay kind
+     - 0, 1
+     - fill (``fill_t``), replay (``replay_t``)
    * - MemOpcode
      - 0000, 0001
      - MemInv, MemRd
@@ -305,7 +325,7 @@ A RdShared or RdOwn that finds its line in state P waits until the pending reque
 Replacement and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each set holds ``WAYS`` lines (8). A miss takes the first free way, else the first way whose not-recently-used bit is set. A way in state P can be chosen. Every RdShared or RdOwn that hits or installs a way clears that way's bit, and when no way of the set is then left with its bit set, the bits of all other ways are set.
+Each set holds ``WAYS`` lines (8). A miss takes the first free way, else the first way whose not-recently-used bit is set. A way in state P can be chosen. Every RdShared or RdOwn that hits or installs a way clears that way's bit, and when no way of the set is then left with its bit set, the bits of all other ways are set. A request that finds its line in P, an eviction notice and a fill change no bit, and freeing a way, by an eviction notice or for an uncorrectable error, does not itself change its bit.
 
 A line in state S or E that loses its way is written to the device with a MemInv whose MetaValue is Shared (from S) or Any (from E). A line in state P that loses its way is written with a MemInv once its MemRd has returned, with Shared if the fill would have written S and Any if it would have written E; the fill then changes nothing. At most one M2S request is outstanding for a line at a time, and the meta-state writes for a line reach the device in the order in which the directory made them. A MemInv completes with its NDR Cmp.
 
@@ -322,7 +342,9 @@ The outcome is fixed, or the order is free, wherever requests meet.
    * - requests that meet
      - outcome
    * - two requests for one line
-     - carried out in the order in which they were accepted at ``ha_req``, except that a request that waits on a pending line is carried out after requests for that line that arrive while it waits and hit; their responses leave ``ha_rsp`` in the order in which they were carried out
+     - carried out in the order in which they were accepted at ``ha_req``, except that a request that waits on a pending line is carried out after requests for that line that arrive while it waits and hit; their responses leave ``ha_rsp`` in the order in which they were carried out, except as the next row states
+   * - an eviction notice that finds its line in P, and the pending read
+     - the notice is answered at once, without waiting for the read, and the two responses leave in either order
    * - a response from a device read and earlier directory responses for the same bank
      - the device response leaves after every directory response of that bank that was waiting when it became ready
    * - a device response and later hits on the filled line
@@ -330,12 +352,12 @@ The outcome is fixed, or the order is free, wherever requests meet.
    * - requests for different lines
      - responses may leave in any order
    * - two lines in one set
-     - carried out one at a time in the order selected; the second waits until the first has written the set
+     - carried out one at a time in the order in which the bank selects them, and the second waits until the first's write, if any, is done. A bank selects its host requests in the order in which they were accepted, and a fill or replay that can start goes ahead of them. The order of fills of different entries is free, and so is where a fill or replay falls among the host requests of its set accepted after the miss that it fills or the request that it replays.
    * - requests that need a tracker entry while all 32 are held
      - wait in their bank; no request is dropped
    * - NDR and DRS headers in the same cycle
      - both are taken
-   * - response credit returned in the cycle a response is sent
+   * - a credit pulse sampled at the edge at which the peer samples a response or M2S request
      - both take effect
    * - host tags
      - not checked: the home agent keeps them unique
@@ -343,23 +365,23 @@ The outcome is fixed, or the order is free, wherever requests meet.
 Flow control
 ~~~~~~~~~~~~
 
-``ha_req_ready`` is driven by a register and never depends on ``ha_req_valid`` or ``ha_req_data``. It is low during reset, during the directory clear, while a memory test is draining, running or clearing, and whenever a bank's input queue could fill.
+``ha_req_ready`` is driven by a register and never depends on ``ha_req_valid`` or ``ha_req_data``. It is low during reset, during the directory clear, while a memory test is draining, running or clearing, and whenever a bank's input queue or the merge's error buffer could fill.
 
-``ha_rsp`` and ``cxl_m2s_req`` are credited. After every core reset the directory holds ``HA_RSP_CREDITS`` (16) response credits and ``M2S_CREDITS`` (16) M2S request credits, so neither peer sends initial credits. A credit pulse that would take a count above its initial value is ignored. The S2M NDR and DRS ports have no back-pressure.
+``ha_rsp`` and ``cxl_m2s_req`` are credited. After every core reset the directory holds ``HA_RSP_CREDITS`` (16) response credits and ``M2S_CREDITS`` (16) M2S request credits, so neither peer sends initial credits. A credit pulse that would take a count above its initial value is ignored, the count being that at the edge that samples the pulse, after any transfer that the peer samples at the same edge. The S2M NDR and DRS ports have no back-pressure.
 
 Latency
 ~~~~~~~
 
-With no contention, a miss is in the M2S port register ten register stages after the request: one for the edge at which ``ha_req_valid`` and ``ha_req_ready`` are sampled high, and one for each later edge up to and including the edge after which ``cxl_m2s_req_valid`` is high. The specification's limit is 12. The figure does not depend on the cycle in which the request arrives. A hit response is high on ``ha_rsp_valid`` after the eighth edge following the request's edge. With interleaved traffic and credits returned promptly, one request is accepted in every cycle.
+With no contention, a miss is in the M2S port register ten register stages after the request: one for the edge at which ``ha_req_valid`` and ``ha_req_ready`` are sampled high, and one for each later edge up to and including the edge after which ``cxl_m2s_req_valid`` is high. The specification's limit is 12. The figure does not depend on the cycle in which the request arrives. A hit response is high on ``ha_rsp_valid`` after the eighth edge following the request's edge. With credits returned promptly, one request is accepted in every cycle on interleaved traffic whose requests pass both checks and whose misses stay within the tracker's bound. ``ha_req_ready`` falls for at least one cycle after each request that fails a check, so such requests pass at most one every two cycles. When every request fails, 500 requests are accepted per 1,000 cycles, and when one request in eight fails among interleaved hits, 800 to 889 are, depending on where the failing requests fall. Misses are bounded by the tracker, because each holds a tracker entry until its fill has been written and each tracker credit that a bank holds keeps two entries. Interleaved misses to new lines reach about 300 per 1,000 cycles with a device that answers in 1 to 4 cycles. These rates come from simulations of the RTL outside the testbench.
 
 Errors
 ~~~~~~
 
-A request whose line address bits 45:31 differ from the window base register gets status 8, and one with an unknown opcode status 9. Both have an empty snoop vector, touch no bank and are counted.
+A request whose line address bits 45:31 differ from the window base register gets status 8, and one with an unknown opcode status 9, whatever its address. Both have an empty snoop vector, touch no bank and are counted.
 
-A single-bit error in an entry is corrected and the corrected entry is written back. An entry with a double-bit error is freed, so a request for its line is carried out as a miss. Both are counted.
+Every way of a set that an operation reads is checked, free ways included. A single-bit error is corrected and the corrected way is written back. A way with a double-bit error is written back in state I, so a request for its line is carried out as a miss. Each way is counted.
 
-An S2M header whose Tag does not name a tracker entry that waits for that kind of header (DRS for a MemRd, NDR for a MemInv), or whose Tag is 32 or above, is dropped and counted. Headers that arrive while the core domain is in reset are ignored and not counted.
+An S2M header whose Opcode is not Cmp (NDR) or MemData (DRS), whose Tag does not name a tracker entry that waits for that kind of header (DRS for a MemRd, NDR for a MemInv), or whose Tag is 32 or above, is dropped and counted. Headers that arrive while the core domain is in reset are ignored and not counted.
 
 Reset
 -----
@@ -383,9 +405,9 @@ The home agent's response channel and the CXL controller's M2S and S2M channels 
 Register ring
 -------------
 
-The ring is a daisy chain on ``ring_clk`` that cannot stall. A packet of command 0 (read) or 1 (write) whose hop count is zero is for this node: the node takes it off the ring and answers it later with a response (command 2) in a free slot. A read or write with a non-zero hop count passes with its hop count lowered by one. A response, or a packet of the reserved command 3, passes unchanged whatever its hop count. A slot is free when ``ring_in_valid`` is low in it or when the node takes its packet off.
+The ring is a daisy chain on ``ring_clk`` that cannot stall. A packet of command 0 (read) or 1 (write) whose hop count is zero is for this node: the node takes it off the ring and answers it later with a response (command 2) in a free slot. A read or write with a non-zero hop count passes with its hop count lowered by one. A response, or a packet of the reserved command 3, passes unchanged whatever its hop count. A packet that passes leaves ``ring_out`` two ``ring_clk`` cycles after it was on ``ring_in``. A slot is free when ``ring_in_valid`` is low in it or when the node takes its packet off.
 
-The node answers one request at a time. A request for the node that arrives while it still has one in progress is answered at once in its own slot with status 1 (busy). A response has hop count zero, the request's register address and status 0 (done) or 2 (no such register). A read response carries the register value, and a write response the value written.
+The node answers one request at a time. A request for the node that arrives while it still has one in progress is answered at once in its own slot with status 1 (busy). A response has hop count zero, the request's register address and status 0 (done) or 2 (no such register). A read response carries the register value, and a write response the request's data. A write to a read-only register is ignored and answered with status 0. Bits that the table does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +423,11 @@ The node answers one request at a time. A request for the node that arrives whil
    * - 0x01
      - WINDOW_BASE
      - read, write
-     - bits 14:0: line address bits 45:31 of the tracked window; reset 0. Change it only while the directory is idle.
+     - bits 14:0: line address bits 45:31 of the tracked window; reset 0. A write that changes the value clears the directory, as at the end of a memory test: ``ha_req_ready`` is low and STATUS bit 1 reads 1 while each bank clears its 256 sets, one a cycle. The entries go without a MemInv, because every line that the directory holds was read with MetaValue Any. A write of the value already held changes nothing else. Change it only while the directory is idle.
    * - 0x02
      - ECC_INJECT
      - read, write
-     - bits 1:0: 1 injects one bit error, 2 injects two, into the next entry written by the bank in bits 3:2. The injection flips bit 0, or bits 0 and 1, of the way that the write updates. The field reads back zero once the bank has been armed, which takes a few cycles.
+     - bits 1:0: 1 arms a one-bit error, 2 or 3 a two-bit error and 0 nothing, in the bank in bits 3:2. The error goes into that bank's first write that changes the way that its operation hits, installs, fills or frees, not into other ways whose NRU bits the write sets, and flips bit 0, or bits 0 and 1, of that way's codeword. An error still armed when a memory test runs goes into the first such write after it. The field reads 0 once the bank has been armed, which takes a few cycles.
    * - 0x03
      - STATUS
      - read
@@ -413,23 +435,23 @@ The node answers one request at a time. A request for the node that arrives whil
    * - 0x04
      - ECC_CORRECTED
      - read, write
-     - corrected entries, 16 bits, saturating; a write clears it
+     - bits 15:0: corrected ways, saturating; a write clears it
    * - 0x05
      - ECC_UNCORRECTABLE
      - read, write
-     - freed entries, 16 bits, saturating; a write clears it
+     - bits 15:0: ways with an uncorrectable error, saturating; a write clears it
    * - 0x06
      - S2M_DROPPED
      - read, write
-     - dropped S2M headers, 16 bits, saturating; a write clears it
+     - bits 15:0: dropped S2M headers, saturating; a write clears it
    * - 0x07
      - REQUEST_ERRORS
      - read, write
-     - requests answered with status 8 or 9, 16 bits, saturating; a write clears it
+     - bits 15:0: requests answered with status 8 or 9, saturating; a write clears it
    * - 0x08
      - BIST_CONTROL
      - write
-     - writing bit 0 as 1 starts the memory test; ignored while one runs
+     - writing bit 0 as 1 starts the memory test, except while one runs. It reads 0.
    * - 0x09
      - BIST_STATUS
      - read
@@ -445,7 +467,7 @@ The node answers one request at a time. A request for the node that arrives whil
    * - 0x0C
      - BIST_CYCLES
      - read
-     - core cycles from the start of the run to its end, counted after draining
+     - bits 15:0: ``core_clk`` edges after the one at which BIST_STATUS turns to 2 (running), up to and including the one at which it turns to 4 (done), saturating. It reads 2,825 at ``WAYS`` = 8 in every run.
 
 The status bit of each SRAM is ``4 * b + k`` for SRAM k of bank b, 16 for the tracker's payload SRAM and 17 for its eviction queue SRAM.
 
@@ -516,6 +538,10 @@ The partitions connect only through the top. Every partition output comes from a
      - out
      - 1
      - the directory clear is running
+   * - ``clear_start``
+     - in
+     - 1
+     - one cycle: clear the directory (a change of WINDOW_BASE)
    * - ``mbist_start``
      - in
      - 1
@@ -523,7 +549,7 @@ The partitions connect only through the top. Every partition output comes from a
    * - ``mbist_done``, ``mbist_pass``
      - out
      - 1, 4
-     - test and clear finished, and the result of each SRAM; held until the next start or reset
+     - test and clear finished, and the result of each SRAM; held until the next start or reset. ``mbist_done`` falls at the edge after the one that samples ``mbist_start``. A bit with no SRAM behind it (bit 3 at ``WAYS`` = 6) reads 1.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, ``BANK_SCAN_CHAINS``, ``BANK_SCAN_CHAINS``
@@ -590,7 +616,7 @@ The partitions connect only through the top. Every partition output comes from a
 Bank and tracker protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A bank starts a host request only while it holds a tracker credit and a merge buffer credit, and takes both when it selects the operation. A tracker credit names one free entry and reserves one more entry and one eviction queue slot. An operation that sends nothing to the tracker keeps its tracker credit for a later operation, and one that sends no response gives its merge credit back at once.
+A bank starts a host request only while it holds a tracker credit and a merge buffer credit, and takes both when it selects the operation. A tracker credit names one free entry and reserves one more entry and one eviction queue slot. Which of the credits that it holds a bank takes for an operation is free. An operation that sends nothing to the tracker keeps its tracker credit for a later operation, and one that sends no response gives its merge credit back at once.
 
 .. list-table::
    :header-rows: 1

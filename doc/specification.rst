@@ -100,7 +100,7 @@ The two clocks are asynchronous. Each level defines the three modes, because the
      - SRAM test select 1, ``scan_en`` 0, ``test_mode`` 0
    * - shift
      - scan shift
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1 (``scan_en`` is timed from its port)
 
 The SRAM test select is the ``test_select`` output of the partition's ``dir_mbist_ctrl``.
 
@@ -183,7 +183,7 @@ Bank read-modify-write
 
 A bank carries out one read-modify-write every two cycles. An operation is selected and its set checked against the operations in flight (edge 2), the four SRAMs sample the set address (edge 3), the read data is captured with no logic before the first register (edge 4), each way is corrected (edge 5), and the compare, hit, victim choice and new entries are registered (edge 6). The changed ways are encoded at edge 7 and written at edge 8, and only the SRAMs whose words changed are written.
 
-Reads and writes therefore alternate. An idle bank starts a read in any cycle, and the only spacing rule is that a read may not take a cycle that an earlier operation's write uses. An operation on a set that has an operation in flight waits until that write is done, so a second operation on one set samples its address at the earliest one cycle after the first operation's write (six cycles after the first read). Fills and replays from the tracker arrive in one ordered queue and take priority over host requests.
+Reads and writes therefore alternate. An idle bank starts a read in any cycle, and the only spacing rule is that a read may not take a cycle that an earlier operation's write uses. An operation on a set that has an operation in flight waits until that write is done, so a second operation on one set samples its address at the earliest one cycle after the first operation's write (six cycles after the first read), or five cycles after the first read when the first operation writes nothing. Fills and replays from the tracker arrive in one ordered queue and take priority over host requests.
 
 Hits
 ~~~~
@@ -264,7 +264,7 @@ Special cases
 Errors
 ~~~~~~
 
-A request outside the window gets status 8 and one with an unknown opcode status 9, with no bank access. A single-bit error in a way is corrected at edge 5, and the corrected way is written back. A way with an uncorrectable error is treated as free and written as state I without a MemInv. The ``ECC_INJECT`` register arms a one-bit or two-bit error in the next write of a chosen bank, so that both paths can be tested. An S2M header whose tag names no entry waiting for that kind of header is dropped. Each of these events is counted in a saturating register.
+A request outside the window gets status 8 and one with an unknown opcode status 9, with no bank access. A single-bit error in a way is corrected at edge 5, and the corrected way is written back. A way with an uncorrectable error is treated as free and written as state I without a MemInv. The ``ECC_INJECT`` register arms a one-bit or two-bit error in a later write of a chosen bank, so that both paths can be tested. An S2M header whose tag names no entry waiting for that kind of header is dropped. Each of these events is counted in a saturating register.
 
 Reset
 ~~~~~
@@ -330,7 +330,7 @@ Tracker message queues. A token yields at most one message (MISS or PHIT), and e
 
 Fill slots. A fill or replay crosses from the tracker in one cycle and is selected ahead of host requests. Its answer leaves the bank at edge 6 of that operation, and the slot is freed when the tracker takes the answer from its queue, about eight cycles after the fill was sent. Four slots therefore keep a bank filling at its full rate. The fill rate of the block is in any case bounded by the ``ha_rsp`` port, because a fill is sent only after its response has been loaded.
 
-Merge buffers. A bank takes its merge credit at select (edge 2). The response enters the merge at edge 7 and leaves at edge 8 at the earliest, and the credit returns across the strip to be used at a select about eight cycles after the first, so four entries keep a bank answering at its full rate. A tracker response takes about four cycles from the tracker's output register through the merge to the port register and back as ``rsp_credit``, and the device answers at most one MemRd a cycle, so four entries suffice. The interleave unit sits beside the merge in the hub, and its credit loop is two cycles long, so two entries carry one error response a cycle.
+Merge buffers. A bank takes its merge credit at select (edge 2). The response enters the merge at edge 7 and leaves at edge 8 at the earliest, and the credit returns across the strip to be used at a select about eight cycles after the first, so four entries keep a bank answering at its full rate. A tracker response takes about four cycles from the tracker's output register through the merge to the port register and back as ``rsp_credit``, and the device answers at most one MemRd a cycle, so four entries suffice. The interleave unit sits beside the merge in the hub. Because ``ha_req_ready`` is a register, the unit keeps two error slots in hand, as it does for each bank's queue, and the buffer has two, so ready falls after each request that fails a check. Such requests pass at most one every two cycles. The figure of one request a cycle holds for requests that pass both checks, which never reach this buffer (:doc:`interface`, section Latency).
 
 Response credits. The ``ha_rsp`` port sends at most one response a cycle. With 16 credits, a credit must be back in the block within 16 cycles of the response that used it for the port to run without a gap. The block's own share of this loop is two cycles (the ``ha_rsp_credit`` input register and the load of the port register, an estimate from the planned registers), which leaves the home agent 14 cycles, 16.5 ns, from the edge that launches a response to the edge that samples its credit. The same count applies to the 16 M2S credits of the CXL controller, which the tracker spends at most one a cycle.
 
@@ -399,10 +399,10 @@ A hit response leaves the bank at edge 6, passes the merge at edge 7 and is in t
      - 10 on even and odd cycles (``+test=latency``)
    * - ``mbist_cycles``
      - at most 30,000
-     - about 2,830 (estimate)
+     - 2,825 in ``BIST_CYCLES``, and the drain and the ring transfer
      - 2,911 (``+test=mbist``)
 
-``mbist_cycles`` counts from the ring write that starts the test to the rise of ``ha_req_ready``, so it includes the drain, the clear and the ring transfer. ``BIST_CYCLES`` reads 2,825 in the same run. These figures come from the testbench on the RTL.
+``mbist_cycles`` counts from the ring write that starts the test to the rise of ``ha_req_ready``, so it adds the drain and the ring transfer to ``BIST_CYCLES``. The measured figures come from the testbench on the RTL.
 
 Timing risks
 ------------
@@ -454,7 +454,7 @@ Each level has been placed and timed with placement parasitics and ideal clocks.
      - +0.358 ns
      - -0.002 ns
 
-The setup figures are read in func mode, with ``scan_en`` held at 0. The top's paths from ``scan_en`` across the strip to the partitions' ``scan_en`` pins are shift paths, which sign-off times in shift mode at 10 ns. The flow's own SDC leaves ``scan_en`` free so that these paths get repaired, and the functional period then applies to them. They read -0.119 ns at SS only at that period, which no mode of sign-off applies to them.
+The setup figures are read in func mode, with ``scan_en`` held at 0. In shift mode ``scan_en`` is not held. It keeps its port budget, half the shift period from the mean clock arrival, so its tree from the port to every scan flop and clock-gate test enable is timed for setup and hold at every level and in flat timing, at the top across the strip to the partitions' ``scan_en`` pins and against ``ring_clk`` as well as ``core_clk``. The flow's own SDC also leaves ``scan_en`` free, so that the tree gets hold repair, and at the top gives its setup eight core periods, since it only switches at the shift rate.
 
 Memory test and scan
 --------------------
@@ -464,7 +464,7 @@ Memory test
 
 Each SRAM sits in a wrapper (``dir_sram_256x128`` or ``dir_sram_32x46``) that holds the macro and one 2:1 mux on its address, write data, write enable and chip enable. Each partition has one ``dir_mbist_ctrl``, which runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with solid backgrounds on all its SRAMs at once, one operation a cycle. It compares the data held in the partition's first functional read-data register two cycles after each read, so that register also loads in test. The controller's outputs are registers.
 
-March C- makes ten operations at each address. A bank's SRAMs have 256 addresses and take 2,560 cycles, and the tracker's have 32 and take 320. The five controllers start together, so the test takes 2,560 cycles, and the banks' clear of 256 cycles follows. With the last compares and the sequencer's handshakes, ``BIST_CYCLES`` should read about 2,830 (estimate), against the specification's 30,000. It reads 2,825 in the testbench run ``+test=mbist``.
+March C- makes ten operations at each address. A bank's SRAMs have 256 addresses and take 2,560 cycles, and the tracker's have 32 and take 320. The five controllers start together, so the test takes 2,560 cycles, and the banks' clear of 256 cycles follows. With nine cycles for the last compares and the sequencer's handshakes, ``BIST_CYCLES`` reads 2,825 at ``WAYS`` = 8 in every run, against the specification's 30,000.
 
 The kit's behavioural models of the macros OR each write into the old word and start unknown, so they can neither clear a sharer bit nor pass March C-. All simulations therefore use the project's models in ``sim/``, which the sign-off configurations name.
 
@@ -698,7 +698,7 @@ A budget is the external delay of a port, counted from the mean clock arrival at
 
 The block's share must also cover the 5% derate and the register's setup or clock-to-output time. The ring budget leaves the most room, which is what allows its ports to be registered in the hub rather than at the strip's ends. The budgets of the partitions' own ports, which leave 494 ps of the top's wiring for one crossing of the strip, are given in :doc:`integration`, section Partition budgets.
 
-In func and mbist ``scan_en`` is held low, so no scan flop takes its scan input and ``scan_out`` carries a functional register's value that nobody reads. The scan data ports are still timed in those modes at the core period, with no exception, so that a chain's first and last stages meet the same single-cycle checks in every mode. The top gives its ``scan_in`` and ``scan_out`` ports half the period outside (588 ps). A chain of a partition passes through the top between the port and the partition pin, so the top keeps a quarter of the period (294 ps) for that wire and its buffers, and the partition's ``scan_in`` and ``scan_out`` pins take three quarters outside (882 ps), which leaves the partition 294 ps for its port buffer and the route to the chain's first or last flop. A partition pin's budget is then the top's budget plus the top's own share, and the two levels add up to one period in flat timing. The minimum external delay stays zero at both levels, so each level meets hold on its own side of the pin. ``scan_en`` keeps half the period at both levels, because it is held in every mode but shift.
+In func and mbist ``scan_en`` is held low, so no scan flop takes its scan input and ``scan_out`` carries a functional register's value that nobody reads. The scan data ports are still timed in those modes at the core period, with no exception, so that a chain's first and last stages meet the same single-cycle checks in every mode. The top gives its ``scan_in`` and ``scan_out`` ports half the period outside (588 ps). A chain of a partition passes through the top between the port and the partition pin, so the top keeps a quarter of the period (294 ps) for that wire and its buffers, and the partition's ``scan_in`` and ``scan_out`` pins take three quarters outside (882 ps), which leaves the partition 294 ps for its port buffer and the route to the chain's first or last flop. A partition pin's budget is then the top's budget plus the top's own share, and the two levels add up to one period in flat timing. The minimum external delay stays zero at both levels, so each level meets hold on its own side of the pin. ``scan_en`` keeps half the period at both levels, and is timed only in shift mode, where it is not held.
 
 Flat timing reads the top's budgets as the top's own sign-off run resolved them at that corner, from the mean clock arrival at the top's registers. Read from ``constraints/dir_top`` on the flat netlist, the mean would run over the registers of both levels, which on the final top of ``312dca8`` put the reference 14 ps earlier at SS than the top's own run and its hand-off views (``runs/end_to_end_2.rst``).
 
