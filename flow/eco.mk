@@ -78,6 +78,9 @@ VT_PARTITION_HOLD_MARGIN_dir_top = 0.020
 # (limit 0.32 ns), so the top's drivers of edges over 0.300 ns take their SLVT twins; the flow's extraction and
 # sign-off's may differ by a few percent, which the 20 ps below the limit leave room for.
 VT_SLEW_NS_dir_top = 0.300
+# The bank of 3cdcd21 delivered 320.3 ps at SS to one pin in sign-off (an OA222x2 of the R flavor driving an
+# OA211x2), so its drivers of edges over 0.300 ns take their SLVT twins too.
+VT_SLEW_NS_dir_bank = 0.300
 vt_orfs = $(call orfs_level,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call eco_work,$(1)) FLOW_VARIANT=vt
 
 define vt_rules

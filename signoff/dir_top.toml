@@ -198,7 +198,7 @@ reason = "the state register is only ever loaded with the codes 0 to 4, so no in
 [[coverage.exclude]]
 module = "dir_bist_seq"
 text = ["if (cycles != '1) begin"]
-reason = "cycles counts only while the memory test and the clear after it run, which always end after about 2,830 cycles, far short of the 65,535 that saturate it"
+reason = "cycles counts only while the memory test and the clear after it run, which always end after 2,825 cycles, far short of the 65,535 that saturate it"
 
 [[coverage.exclude]]
 module = "dir_mbist_ctrl"
