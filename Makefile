@@ -199,9 +199,9 @@ picture-gds-dir_top:
 # tests: the bench at every level, mutants, the reference model, the ring chain bench,
 # dir_bank through placement with its gates, and --early on every level
 SIGNOFF_J ?= 4
-TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain check-reset-x prove-payload-bit ci
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain reset-x-rtl prove-payload-bit ci
 
-.PHONY: test bench coverage mutants model model-test ring-chain prove-payload-bit
+.PHONY: test bench coverage mutants model model-test ring-chain reset-x-rtl prove-payload-bit
 
 # the two Murphi models, outside CI, each within five minutes
 model:
@@ -222,6 +222,10 @@ mutants:
 
 model-test:
 	python3 -m pytest -q tests/model
+
+# the four-state reset check on the RTL, with scan_out, which the RTL drives low
+reset-x-rtl:
+	python3 scripts/check_reset_x.py --rtl --build build/checks/reset_x_rtl
 
 # tracker mutant 6: the cone of the payload SRAM's upper read bits and the memory test compare, with a bad input each
 prove-payload-bit:
@@ -266,8 +270,9 @@ check-scan:
 check-mbist:
 	python3 scripts/check_mbist_netlist.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)
 
+# the top's netlist with the bank's in its four places and the tracker's
 check-reset-x:
-	python3 scripts/check_reset_x.py
+	python3 scripts/check_reset_x.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)
 
 check-vt-share:
 	python3 scripts/check_vt_share.py $(TOP_NETLIST) $(BANK_NETLIST) $(TRACKER_NETLIST)

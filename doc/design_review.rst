@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed against the requirements by reading alone, and no flow or simulation was run for the review. Each finding was shown with a failing case, and its fix is part of :doc:`specification` and :doc:`interface`. A later change to the architecture is reviewed in the same way, and its findings are added here.
 
-Each item names the runs that cover it. These are the runs of the self-checking testbench of ``dir_top`` (``+test=NAME``, listed in ``designs/dir_top.json``), the ring chain bench (``tests/dir_ring_chain_tb.sv``, ``make ring-chain``), the reference-model tests (``make model-test``), the Murphi models (``make model``), the floorplan check of the flow (``scripts/check_floorplan.py``), the four-state reset simulation (``scripts/check_reset_x.py``), the memory test of the scan-inserted netlists (``scripts/check_mbist_netlist.py``), and checks of ``signoff`` by name. The bench also runs the assertions of the RTL in every run. The bench, the reference-model tests, the ring chain bench and the four-state reset simulation run in CI through ``make test``. The Murphi models run outside CI. Of the sign-off checks named here, ``sdc`` runs in CI on every level through ``signoff run --early``, and ``ir``, ``clocks`` and ``gatesim`` need the final layouts and netlists and have not been run yet.
+Each item names the runs that cover it. These are the runs of the self-checking testbench of ``dir_top`` (``+test=NAME``, listed in ``designs/dir_top.json``), the ring chain bench (``tests/dir_ring_chain_tb.sv``, ``make ring-chain``), the reference-model tests (``make model-test``), the Murphi models (``make model``), the floorplan check of the flow (``scripts/check_floorplan.py``), the four-state reset simulation (``scripts/check_reset_x.py``), the memory test of the scan-inserted netlists (``scripts/check_mbist_netlist.py``), and checks of ``signoff`` by name. The bench also runs the assertions of the RTL in every run. The bench, the reference-model tests, the ring chain bench and the four-state reset simulation of the RTL run in CI through ``make test``, and the same simulation runs on the final netlists in ``make checks``. The Murphi models run outside CI. Of the sign-off checks named here, ``sdc`` runs in CI on every level through ``signoff run --early``, and ``ir``, ``clocks`` and ``gatesim`` need the final layouts and netlists and run in each level's whole sign-off run.
 
 Findings
 --------

@@ -142,7 +142,7 @@ Top ports
      -
      - scan chain outputs
 
-In functional use ``scan_en`` and ``test_mode`` are held low. In the RTL ``scan_out`` is driven low and ``scan_in`` is unused, because the chains are stitched after synthesis.
+In functional use ``scan_en`` and ``test_mode`` are held low. In the RTL ``scan_out`` is driven low and ``scan_in`` is unused, because the chains are stitched after synthesis. In the netlists each ``scan_out`` bit carries the last flop of its chain, which in functional use is a data register and can be unknown until it is first loaded.
 
 Field layouts
 -------------

@@ -42,7 +42,7 @@ Runs
    * - ``+test=evictions``
      - NDR and DRS headers repeated in the next cycle (dropped and counted), then P ways evicted under 24 and then 16 held MemRds, RdOwn and RdShared mixed, some with a parked RdOwn, released from the highest tracker entry down
 
-``tests/dir_ring_chain_tb.sv`` puts two ring nodes in series (``make ring-chain``). The reference model's tests (``make model-test``) and the four-state reset simulation (``make check-reset-x``) also run in CI.
+``tests/dir_ring_chain_tb.sv`` puts two ring nodes in series (``make ring-chain``). The reference model's tests (``make model-test``) and the four-state reset simulation of the RTL (``make reset-x-rtl``) also run in CI. The same simulation runs on the final netlists in ``make checks`` (``make check-reset-x``), the top's netlist with the bank's in its four places and the tracker's. There ``scan_out`` is not checked, because in functional use each bit carries the last flop of its chain, a data register that may have no reset (:doc:`interface`, section Top ports).
 
 Coverage and mutants
 --------------------
@@ -228,5 +228,5 @@ Open points
 - The tracker's mutant bar for all modules is not met (25 of 30).
 - The end-of-run check waits eight cycles after the last response and device answer, which a MemInv from an eviction queue can outlast (section Third attempt).
 - No run checks a miss in the cycle right after the MISS that evicted its line, with a MemInv entry allocated, nor a FILL_DONE in the cycle right after the MISS that queued the eviction of its P way. Both pairs act on one set, so a bank sends them at least six cycles apart, and only a delay in the tracker's input queue can bring them together. Mutants 27 and 93 of the tracker's draw change these paths and are caught through line 0 instead.
-- Control outputs are checked for unknown values only by the four-state Icarus run, since Verilator is two-state.
+- Control outputs are checked for unknown values only by the four-state Icarus runs, since Verilator is two-state, and those runs hold every input idle after reset.
 - The gate-level bench (``gatesim``) has run only at the bank level.

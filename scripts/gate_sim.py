@@ -372,11 +372,11 @@ def physical_models(netlists, cell_ports):
     return "".join(f"module {name} ();\nendmodule\n" for name in sorted(names))
 
 
-def icarus(sources, top, folder, name, timeout):
+def icarus(sources, top, folder, name, timeout, plusargs=()):
     folder = Path(folder)
     image = folder / f"{name}.vvp"
     run(["iverilog", "-g2012", "-o", str(image), "-s", top] + [str(path) for path in sources],
         folder / f"{name}.compile.log", timeout=timeout)
     log = folder / f"{name}.log"
-    run(["vvp", "-n", str(image)], log, timeout=timeout)
+    run(["vvp", "-n", str(image)] + list(plusargs), log, timeout=timeout)
     return log.read_text(errors="replace")
