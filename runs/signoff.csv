@@ -33,15 +33,15 @@ dir_top,wire_length_um,430624
 dir_tracker,bench_host_req_per_kcycle,1000
 dir_tracker,bench_m2s_latency_cycles,10
 dir_tracker,bench_mbist_cycles,2911
-dir_tracker,cell_area_um2,5734.34
+dir_tracker,cell_area_um2,5702.24
 dir_tracker,core_area_um2,9915.33
 dir_tracker,die_area_um2,10350.6
 dir_tracker,excepted_endpoints,0
-dir_tracker,exceptions,5
-dir_tracker,hold_slack_ns,0.005486
+dir_tracker,exceptions,4
+dir_tracker,hold_slack_ns,0.007601
 dir_tracker,period_ns,1.176
-dir_tracker,power_mw,12.9225
-dir_tracker,setup_slack_ns,0.008805
-dir_tracker,synth_cells,34829
-dir_tracker,timed_endpoints,40462
-dir_tracker,wire_length_um,265476
+dir_tracker,power_mw,12.9577
+dir_tracker,setup_slack_ns,0.004804
+dir_tracker,synth_cells,35019
+dir_tracker,timed_endpoints,46982
+dir_tracker,wire_length_um,265189
