@@ -37,10 +37,6 @@ for {set chain 0} {$chain < [llength [get_ports scan_in]]} {incr chain} {
 }
 port_budget $core $core_half $core_scan
 port_budget $ring $ring_half "scan_in\[$ring_chain\] scan_out\[$ring_chain\]"
-# scan_en also reaches the ring_clk flops, whose hold the core-clock budget leaves unchecked across the
-# crossing, so it gets a minimum delay against ring_clk as well. Its setup into them is bounded by the
-# crossing's maximum delay of one core period.
-set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
 
 # tied partition outputs
 # The partitions drive the status bits of their responses and the fixed M2S header fields from tie cells,

@@ -11,3 +11,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join $sdc_dir ports.tcl]
 source [file join $sdc_dir crossings.tcl]
+
+# scan_en also reaches the ring_clk flops, whose hold the core-clock budget leaves unchecked across the
+# crossing, so it takes a minimum delay against ring_clk too. Its setup into them is bounded by the
+# crossing's maximum delay of one period. The flow leaves this out, because OpenSTA loses a second input
+# delay with a reference pin on one port when the SDC is read again after repair.
+set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
