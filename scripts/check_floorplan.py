@@ -446,12 +446,14 @@ def check_chains(report, block, settings, level):
             xs = [m.getLocation()[0] for m in members]
             if any(b < a - column for a, b in zip(xs, xs[1:])):
                 backwards.append(index)
-        firsts = [members[0].getLocation()[0] for _, members in own]
-        numbered = all(a <= b for a, b in zip(firsts, firsts[1:]))
+        # A chain starts at the lowest flop of its first snake column, which can lie up to a column's
+        # width east of its westmost flop, so the order is read from the westmost flops.
+        wests = [min(m.getLocation()[0] for m in members) for _, members in own]
+        numbered = all(a <= b for a, b in zip(wests, wests[1:]))
         indices = [index for index, _ in own]
         report.item(not backwards and numbered, f"{region} chains west to east",
                     f"{len(backwards)} chains step back more than {CHAIN_COLUMN_UM:.0f} um, "
-                    f"starts {'in' if numbered else 'out of'} index order {indices[:1]}..{indices[-1:]}")
+                    f"westmost flops {'in' if numbered else 'out of'} index order {indices[:1]}..{indices[-1:]}")
 
 
 def check_layers(report, block, settings, level):
