@@ -151,6 +151,18 @@ if {[catch {
     error "no constrained path in mode $mode"
   }
 
+  # shift mode times the scan_en tree, which the other modes hold by case analysis
+  set scan_en_slack {}
+  if {$mode eq "shift"} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] 0]
+      if {$path eq ""} {
+        error "no timed path from scan_en in shift mode"
+      }
+      lappend scan_en_slack [get_property $path slack] [get_full_name [get_property $path endpoint]]
+    }
+  }
+
   set stem [file join $report_folder ${mode}_$corner]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.hold.rpt
@@ -183,6 +195,11 @@ if {[llength $reference_pins]} {
 }
 puts [format "setup worst %.1f ps, total %.1f ps" $setup $setup_total]
 puts [format "hold worst %.1f ps, total %.1f ps" $hold $hold_total]
+if {[llength $scan_en_slack]} {
+  lassign $scan_en_slack scan_en_setup setup_end scan_en_hold hold_end
+  puts [format "scan_en setup worst %.1f ps at %s, hold worst %.1f ps at %s" $scan_en_setup $setup_end \
+    $scan_en_hold $hold_end]
+}
 if {[llength $slew_over]} {
   lassign [lindex [lsort -real -decreasing -index 1 $slew_over] 0] pin slew limit
   puts [format "slew: %d pins over the limit, worst %s %.1f ps (at most %.1f ps)" [llength $slew_over] $pin $slew $limit]
