@@ -17,19 +17,19 @@ dir_bank,wire_length_um,135176
 dir_top,bench_host_req_per_kcycle,1000
 dir_top,bench_m2s_latency_cycles,10
 dir_top,bench_mbist_cycles,2911
-dir_top,cell_area_um2,2145.01
+dir_top,cell_area_um2,2128.97
 dir_top,core_area_um2,86929.6
 dir_top,die_area_um2,87429.6
-dir_top,excepted_endpoints,480
+dir_top,excepted_endpoints,4696
 dir_top,exceptions,15
-dir_top,hold_slack_ns,0.008039
+dir_top,hold_slack_ns,0.009047
 dir_top,max_delays_ns,16.176
 dir_top,period_ns,1.176
-dir_top,power_mw,111.005
-dir_top,setup_slack_ns,0.16187
-dir_top,synth_cells,7281
-dir_top,timed_endpoints,16373
-dir_top,wire_length_um,430624
+dir_top,power_mw,111.048
+dir_top,setup_slack_ns,0.112836
+dir_top,synth_cells,7311
+dir_top,timed_endpoints,18511
+dir_top,wire_length_um,430305
 dir_tracker,bench_host_req_per_kcycle,1000
 dir_tracker,bench_m2s_latency_cycles,10
 dir_tracker,bench_mbist_cycles,2911

@@ -170,8 +170,8 @@ reason = "request and acknowledge of the four-phase register crossing, each thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_crossing.held_*", "u_reg_crossing.response_*"]
-reason = "request and answer words held still from before the request or acknowledge rises until the handshake ends; synthesis names the answer registers after the response outputs that they drive"
+from = ["u_reg_crossing.held_*", "u_reg_crossing.response_*", "u_ring_node.held_address"]
+reason = "request and answer words held still from before the request or acknowledge rises until the handshake ends; synthesis names the answer registers after the response outputs that they drive, and merges the crossing's held address with the ring node's, which loads the same address on the same take, under either name"
 
 [[crossing]]
 scheme = "static"
