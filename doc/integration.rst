@@ -27,7 +27,7 @@ Every pin of a level lies on the edge of its outline. The signal pins of the top
      - 49: ``ring_out_*``
    * - ``dir_bank``
      - 127.926 x 120.96
-     - 294: every functional pin, ``core_clk`` at the middle
+     - 295: every functional pin, ``core_clk`` at the middle
      - 29: ``scan_en``, ``scan_in``, ``scan_out``
      -
      -
@@ -412,7 +412,7 @@ Each view is read back once by ``make handoff``, with logs in ``build/checks/han
 
 * The top's LEF and each corner's Liberty view are read in a fresh OpenROAD session (``scripts/check_handoff_top.tcl``), which compares their pins, places ``dir_top`` as a fixed macro in a wrapper design with one register on each side, legalizes the registers and times the path from the wrapper into ``ha_req_valid`` and from ``ha_rsp_valid`` out.
 * The merged GDS is read in KLayout (``scripts/check_handoff_gds.py``), which checks that its top cell is ``dir_top``, that its outline is the database's die, that the four banks and the tracker are placed where the database places them, and that every cell of each partition holds the same shapes and placements as the partition's own GDS.
-* Each level's netlist, its SS parasitics and each mode's SDC are read in sta alone (``scripts/check_handoff_timing.tcl``), the top with the partitions' SS views. A warning while the SDC is read, a driver without parasitics other than the clock tree's load cells, whose outputs drive no wire, or an unconstrained endpoint in func fails it. In mbist and shift a clock gate's test enable is held at 1, and sta passes no clock through such a gate, so the registers behind it are left untimed there and only counted.
+* Each level's netlist, its SS parasitics and each mode's SDC are read in sta alone (``scripts/check_handoff_timing.tcl``), the top with the partitions' SS views. A warning while the SDC is read, a driver without parasitics other than the clock tree's load cells, whose outputs drive no wire, or an unconstrained endpoint in func fails it. In mbist a clock gate's test enable can be held at 1, and sta passes no clock through such a gate, so the registers behind it are left untimed there and only counted (1,120 endpoints in the bank's mbist read of the layout of ``6ee8a49``, none in shift, where ``scan_en`` is timed).
 
 The partitions' LEF views are not read back here, because the top's flow reads them, and their Liberty views are read only in the top's sessions. The netlists with supply pins and the TT and FF copies of the SPEF are not read back. Each check was seen to fail on a bad input: a truncated LEF, Liberty, GDS, SPEF, netlist and database, a SPEF that holds only part of the nets, a LEF without one of the Liberty cell's pins, an SDC that names a port the netlist lacks, a GDS outline that differs from the die, a bank GDS from another run, a database that no sign-off run had judged, and for the memory test table an SRAM model with a stuck bit.
 

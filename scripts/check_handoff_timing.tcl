@@ -39,8 +39,8 @@ if { $unannotated } {
   fail "$unannotated drivers of $level.v have no parasitics in ${level}_SS.spef"
 }
 
-# In shift and mbist a clock gate's test enable is held at 1, and OpenSTA passes no clock through such a
-# gate, so the registers behind it are left untimed here. Only func must have every endpoint constrained.
+# In mbist a clock gate's test enable can be held at 1, and OpenSTA passes no clock through such a gate,
+# so the registers behind it are left untimed here. Only func must have every endpoint constrained.
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
 set count 0
 regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
