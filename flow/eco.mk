@@ -17,6 +17,11 @@ ECO_REPAIR_HOLD_dir_bank = 1
 ECO_REPAIR_HOLD_dir_tracker = 1
 ECO_REPAIR_HOLD_dir_top = 1
 
+# Paths into a partition's input pin keep more hold at the top, with buffers where the Vt stage cannot reach it.
+# Flat timing of the top of 6ee8a49 read -2.1 ps at FF from cxl_s2m_ndr_data[16] into u_tracker, whose view
+# read +10.1 ps after the Vt stage, behind a port buffer that already had the slowest flavor.
+ECO_PARTITION_HOLD_MARGIN_dir_top = 0.020
+
 # Global routing during the repair: incremental, or full after it (see flow/scripts/eco.tcl). On the tracker's
 # run 5 database the setup repair stopped in the incremental router with GRT-0703 and went through with a full
 # global route, which takes the tracker's own layer capacities. On run 6 both ways stopped in the repair (a
@@ -52,6 +57,7 @@ $(call eco_results,$(1))/eco/6_final.gds: $(call eco_results,$(1))/base/6_final.
 	)
 	$(call eco_orfs,$(1)) ECO_STEP=repair ECO_INPUT=$(call eco_results,$(1))/base \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD_$(1)) \
+	  ECO_PARTITION_HOLD_MARGIN=$(ECO_PARTITION_HOLD_MARGIN_$(1)) \
 	  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE_$(1)) ECO_GLOBAL_ROUTE_TCL=$(ECO_GLOBAL_ROUTE_TCL_$(1)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $(ECO_SCRIPT_$(1)),eco.tcl) RUN_LOG_NAME_STEM=6_eco run
 	$(call eco_orfs,$(1)) do-6_report

@@ -244,6 +244,30 @@ if { ![info exists ::env(ECO_REPAIR_HOLD)] || $::env(ECO_REPAIR_HOLD) } {
     }
   }
   utl::report "ECO: $corrected endpoints repaired again for the hold of their own corner"
+
+  # Paths that end on a partition's input pin keep ECO_PARTITION_HOLD_MARGIN, because the partition's view
+  # lumps its port wire on the pin and reads hold there up to 17 ps better than flat timing (flow/eco.mk).
+  if { [info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_MARGIN) ne "" } {
+    set partition_margin [expr { $::env(ECO_PARTITION_HOLD_MARGIN) * 1e-9 }]
+    set partition_pins {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] eq "BLOCK" } {
+        lappend partition_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+      }
+    }
+    set short {}
+    foreach corner $::env(CORNERS) {
+      foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -to $partition_pins \
+                          -slack_max [sta::time_sta_ui $partition_margin] -group_path_count 10000 -endpoint_path_count 1] {
+        lappend short [get_full_name [$path_end pin]]
+      }
+    }
+    set short [lsort -unique $short]
+    foreach name $short {
+      rsz::repair_hold_pin [get_pins $name] $setup_margin $partition_margin 0 0.4 10000
+    }
+    utl::report "ECO: [llength $short] partition input pins repaired to [format %.1f [expr { $partition_margin * 1e12 }]] ps of hold"
+  }
 } else {
   utl::report "ECO: hold not repaired"
 }
