@@ -53,10 +53,11 @@ changed, each in a commit of its own:
   the first read's pin, which the repair then changed. ``6ee8a49`` moves the ``ring_clk`` minimum delay to
   ``constraints/dir_top/shift.sdc``, which sign-off reads once, and the top started again from synthesis.
 
-The layout judged below is therefore that of ``6ee8a49``: the RTL and partition constraints of ``3cdcd21``,
-the bank's Vt stage of ``c9de658`` and the top's constraints of ``6ee8a49``. Each level's first whole run
-failed only its record check, whose figures had moved with the layout (the top's also its crossing check, below),
-and each level was run again after ``runs/signoff.csv`` took the new figures.
+The layout judged below is therefore that of ``52db07b``: the RTL and partition constraints of ``3cdcd21``,
+the bank's Vt stage of ``c9de658``, the top's constraints of ``6ee8a49`` and the top's ECO stage of
+``52db07b`` (section Hold at the partition pins). Each level's first whole run failed only its record check,
+whose figures had moved with the layout (the top's also its crossing check, below), and each level was run
+again after ``runs/signoff.csv`` took the new figures.
 
 The top's crossing check found eight crossings with no entry, from ``u_ring_node.held_address``. The ring
 node and the register crossing each hold the request address, loaded from the same word on the same take, and
@@ -102,8 +103,8 @@ Figures of those runs (``report.json``):
    * - dir_top
      - +112.8 ps
      - +9.0 ps (FF)
-     - 26.1 ps
-     - 2,129 um2
+     - 26.2 ps
+     - 2,136 um2
      - 1.55%
      - 86.7% / 75.0%
 
@@ -133,13 +134,13 @@ and parasitics, and the top flat, with both partitions' netlists inside it (``ma
      - +4,428.8 ps (``u_m2s_gate.u_icg/SE``)
      - +14.1 ps (``ndr_tag_q[8]``)
    * - dir_top, flat
-     - +3,713.3 ps (``u_ring_node.in_data[4]``, a ``ring_clk`` flop)
+     - +3,711.9 ps (``u_ring_node.in_data[4]``, a ``ring_clk`` flop)
      - +16.7 ps (``u_merge.g_bank[2].u_queue.stage_data[16]``)
 
 The project's checks
 --------------------
 
-``make checks`` on the final netlists of the first whole runs (the same databases as the last):
+``make checks`` on the final netlists of the first top (``6ee8a49``) and of the partitions:
 
 .. code-block:: text
 
@@ -150,29 +151,63 @@ The project's checks
    FLAT TIMING PASS func slow / mbist slow / shift slow
    FLAT TIMING FAIL func fast / mbist fast / shift fast
 
+Flat timing at FF missed hold by 2.1 ps (total -22.1 ps) on four endpoints, the S2M tag registers
+``ndr_tag_q[7]``, ``ndr_tag_q[11]``, ``drs_tag_q[4]`` and ``drs_tag_q[9]`` of u_tracker, from the
+``cxl_s2m_ndr_data`` and ``cxl_s2m_drs_data`` ports, which the top wires straight through to the tracker. The
+worst ran through the top's port buffer ``input58`` (BUFx2, already the slowest flavor) and read +10.1 ps
+through the tracker's view in the top's Vt stage, which keeps 20 ps at partition pins but could slow nothing
+more. The view lumps the partition's port wire on its pin and reads hold there better than flat timing.
+
+Hold at the partition pins
+--------------------------
+
+``52db07b`` gives the top's ECO stage the same 20 ps at partition input pins
+(``ECO_PARTITION_HOLD_MARGIN_dir_top``): after its own hold repair it repairs every partition input pin under
+that margin with hold buffers, and the stage's route takes them with the rest.
+
+.. code-block:: text
+
+   ECO: 71 partition input pins repaired to 20.0 ps of hold
+   ECO: 88 cells added, 0 resized, 0 removed, 88 nets to reroute
+   ECO: round 0, 2 cells to a slower flavor, hold 0.0090 ns, at partition pins 20.4 ps
+
+The stage ran first on a copy of the top's routed database; flat timing of that result with the flow's own
+SPEF read hold +5.9 ps at FF, and its ECO and Vt layouts then took the place of the first ones. The top's
+whole run on them gave ``SIGNOFF OPEN dir_top (not signed off): 29 passed; open: levels``, with its record
+check passing against the figures above, and ``make checks`` and ``make handoff`` passed on it:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS dir_top: 92 chains, longest 239
+   MBIST NETLIST PASS: 18 SRAMs passed in 2870 core cycles
+   RESET X PASS: ha_req_ready, ha_rsp_valid, cxl_m2s_req_valid and ring_out_valid known through and after reset on the netlists
+   VT SHARE PASS: SLVT 11.7% of 119485 cells over the block, limit 28.0%
+   FLAT TIMING PASS func slow / mbist slow / shift slow / func fast / mbist fast / shift fast
+
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
      - setup worst
      - hold worst
+     - before the partition margin
    * - func and mbist, SS
      - +25.8 ps
+     - +18.5 ps
      - +17.9 ps
    * - shift, SS
-     - +3,713.3 ps
+     - +3,711.9 ps
+     - +18.5 ps
      - +17.9 ps
    * - func and mbist, FF
-     - +363.7 ps
-     - -2.1 ps (total -22.1 ps)
+     - +363.6 ps
+     - +5.9 ps
+     - -2.1 ps
    * - shift, FF
-     - +4,252.9 ps
+     - +4,251.1 ps
+     - +5.9 ps
      - -2.1 ps
 
-Flat timing at FF misses hold on four endpoints, the S2M tag registers ``ndr_tag_q[7]``, ``ndr_tag_q[11]``,
-``drs_tag_q[4]`` and ``drs_tag_q[9]`` of u_tracker, from the ``cxl_s2m_ndr_data`` and ``cxl_s2m_drs_data``
-ports, which the top wires straight through to the tracker. The worst runs through the top's port buffer
-``input58`` (BUFx2, already the slowest flavor) and reads +10.1 ps through the tracker's view in the top's Vt
-stage. This is the weakness already listed: the view lumps the partition's port wire on its pin and reads hold
-there better than flat timing. The four-state reset check now runs on the netlists, where ``scan_out`` is not
-checked (each bit is the last flop of its chain, and 74 of the 92 chains end on a register with no reset).
+The worst flat hold at FF now lies inside u_bank1 (``read_data[351]`` to ``decode_ways[224]``), the bank's own
+path. The four-state reset check runs on the netlists, where ``scan_out`` is not checked, since each bit is the
+last flop of its chain and 74 of the 92 chains end on a register with no reset.

@@ -671,13 +671,13 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - as the first end-to-end run
      - ``end_to_end_2.rst``; flat timing passes, hold +2.5 ps at FF at the least
    * - all levels
-     - layout of 6ee8a49 (RTL of 3cdcd21), in stages on one build folder, each level run whole twice
-     - GDS at every level; bank SIGNOFF PASS (release bars pass), tracker OPEN (mutants), top OPEN (levels); flat timing misses hold at FF
+     - layout of 52db07b (RTL of 3cdcd21), in stages on one build folder, each level run whole twice, the top three times
+     - GDS at every level; bank SIGNOFF PASS (release bars pass), tracker OPEN (mutants), top OPEN (levels); every project check passes
      - bank +0.024, tracker +0.005, top +0.113 ns
      - 0.000 ns
      - bank +0.005, tracker +0.008, top +0.009 ns
      - 0
      - 0
-     - 2,710 / 5,702 / 2,129 um2
+     - 2,710 / 5,702 / 2,136 um2
      - as the first end-to-end run
-     - ``repair_layout.rst``; flat timing hold -2.1 ps at FF, scan_en timed in shift mode
+     - ``repair_layout.rst``; flat timing hold +5.9 ps at FF (-2.1 ps before the top's partition-pin buffers), scan_en timed in shift mode
