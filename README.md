@@ -47,17 +47,17 @@ Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setu
 
 Open, each in `signoff/pending`:
 
-- dir_tracker: mutants, 25 of 30 against 85%, after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
-- dir_top: levels, because the tracker is OPEN.
+- dir_tracker: mutants, 25 of 30 against 85% in the tracker's whole run on the layout of `52db07b` (`runs/repair_layout.rst`), after three attempts (`doc/verification.rst`). No simulated stimulus reached a survivor's difference, and 1, 14, 23 and 29 are argued unobservable.
+- dir_top: levels, because the tracker is OPEN (the top's whole run on the layout of `52db07b`).
 
 Also open, and not checks of `signoff`:
 
 - The top reads hold at a partition's input pin through the partition's view up to 17 ps better than flat timing, because the view lumps the partition's port wire on the pin. The top's ECO and Vt stages keep 20 ps there (`52db07b`); without the ECO stage's buffers flat timing missed hold by 2.1 ps at FF into the tracker's S2M tag registers (`runs/repair_layout.rst`).
 - A request sampled at the edge after a write that changes `WINDOW_BASE` can still be selected by its bank before the clear starts (read from the RTL, not simulated), so the rule that the base is changed only while the directory is idle stays.
-- The top's global-route stage did not repeat exactly between the top of `53f4eb0` and the end-to-end runs, for a cause not found.
+- The top's global-route stage did not repeat exactly between the top of `53f4eb0` and the end-to-end runs (`runs/end_to_end_2.rst`), for a cause not found.
 - Top control mutant 97 survives: it keeps `ha_req_ready` high one cycle longer after a change of `WINDOW_BASE`, which no in-rule traffic sees (`runs/repair_layout.rst`).
 
-The smallest margins are in hold: +5.3 ps at FF in the bank's own sign-off, +5.9 ps at FF in flat timing and +7.6 ps in the tracker's.
+The smallest margins are in hold, on the layout of `52db07b` (`runs/repair_layout.rst`): +5.3 ps at FF in the bank's own sign-off, +5.9 ps at FF in flat timing and +7.6 ps in the tracker's.
 
 Figures from the routed runs rest on the SRAMs' typical-only timing views and are estimates for every path that touches a macro.
 
