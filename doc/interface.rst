@@ -372,7 +372,7 @@ Flow control
 Latency
 ~~~~~~~
 
-With no contention, a miss is in the M2S port register ten register stages after the request: one for the edge at which ``ha_req_valid`` and ``ha_req_ready`` are sampled high, and one for each later edge up to and including the edge after which ``cxl_m2s_req_valid`` is high. The specification's limit is 12. The figure does not depend on the cycle in which the request arrives. A hit response is high on ``ha_rsp_valid`` after the eighth edge following the request's edge. With credits returned promptly, one request is accepted in every cycle on interleaved traffic whose requests pass both checks and whose misses stay within the tracker's bound. ``ha_req_ready`` falls for at least one cycle after each request that fails a check, so such requests pass at most one every two cycles. When every request fails, 500 requests are accepted per 1,000 cycles, and when one request in eight fails among interleaved hits, 800 to 889 are, depending on where the failing requests fall. Misses are bounded by the tracker, because each holds a tracker entry until its fill has been written and each tracker credit that a bank holds keeps two entries. Interleaved misses to new lines reach about 300 per 1,000 cycles with a device that answers in 1 to 4 cycles. These rates come from simulations of the RTL outside the testbench.
+With no contention, a miss is in the M2S port register ten register stages after the request: one for the edge at which ``ha_req_valid`` and ``ha_req_ready`` are sampled high, and one for each later edge up to and including the edge after which ``cxl_m2s_req_valid`` is high. The specification's limit is 12. The figure does not depend on the cycle in which the request arrives. A hit response is high on ``ha_rsp_valid`` after the eighth edge following the request's edge. With credits returned promptly, one request is accepted in every cycle on interleaved traffic whose requests pass both checks and whose misses stay within the tracker's bound. ``ha_req_ready`` is low at the second edge after each edge that samples a request that fails a check, so such requests pass at most two in every four cycles. When every request fails, 500 requests are accepted per 1,000 cycles, and when one request in eight fails among interleaved hits, 800 to 889 are, depending on where the failing requests fall. Misses are bounded by the tracker, because each holds a tracker entry until its fill has been written and each tracker credit that a bank holds keeps two entries. Interleaved misses to new lines reach about 300 per 1,000 cycles with a device that answers in 1 to 4 cycles. These rates come from simulations of the RTL outside the testbench.
 
 Errors
 ~~~~~~

@@ -330,7 +330,7 @@ Tracker message queues. A token yields at most one message (MISS or PHIT), and e
 
 Fill slots. A fill or replay crosses from the tracker in one cycle and is selected ahead of host requests. Its answer leaves the bank at edge 6 of that operation, and the slot is freed when the tracker takes the answer from its queue, about eight cycles after the fill was sent. Four slots therefore keep a bank filling at its full rate. The fill rate of the block is in any case bounded by the ``ha_rsp`` port, because a fill is sent only after its response has been loaded.
 
-Merge buffers. A bank takes its merge credit at select (edge 2). The response enters the merge at edge 7 and leaves at edge 8 at the earliest, and the credit returns across the strip to be used at a select about eight cycles after the first, so four entries keep a bank answering at its full rate. A tracker response takes about four cycles from the tracker's output register through the merge to the port register and back as ``rsp_credit``, and the device answers at most one MemRd a cycle, so four entries suffice. The interleave unit sits beside the merge in the hub. Because ``ha_req_ready`` is a register, the unit keeps two error slots in hand, as it does for each bank's queue, and the buffer has two, so ready falls after each request that fails a check. Such requests pass at most one every two cycles. The figure of one request a cycle holds for requests that pass both checks, which never reach this buffer (:doc:`interface`, section Latency).
+Merge buffers. A bank takes its merge credit at select (edge 2). The response enters the merge at edge 7 and leaves at edge 8 at the earliest, and the credit returns across the strip to be used at a select about eight cycles after the first, so four entries keep a bank answering at its full rate. A tracker response takes about four cycles from the tracker's output register through the merge to the port register and back as ``rsp_credit``, and the device answers at most one MemRd a cycle, so four entries suffice. The interleave unit sits beside the merge in the hub. Because ``ha_req_ready`` is a register, the unit keeps two error slots in hand, as it does for each bank's queue, and the buffer has two, so ``ha_req_ready`` is low at the second edge after each edge that samples a request that fails a check. Such requests pass at most two in every four cycles. The figure of one request a cycle holds for requests that pass both checks, which never reach this buffer (:doc:`interface`, section Latency).
 
 Response credits. The ``ha_rsp`` port sends at most one response a cycle. With 16 credits, a credit must be back in the block within 16 cycles of the response that used it for the port to run without a gap. The block's own share of this loop is two cycles (the ``ha_rsp_credit`` input register and the load of the port register, an estimate from the planned registers), which leaves the home agent 14 cycles, 16.5 ns, from the edge that launches a response to the edge that samples its credit. The same count applies to the 16 M2S credits of the CXL controller, which the tracker spends at most one a cycle.
 
