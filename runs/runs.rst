@@ -681,3 +681,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 2,710 / 5,702 / 2,136 um2
      - as the first end-to-end run
      - ``repair_layout.rst``; flat timing hold +5.9 ps at FF (-2.1 ps before the top's partition-pin buffers), scan_en timed in shift mode
+   * - all levels
+     - release 1.1: ``make signoff`` of cd831a8 from a fresh clone, in one go (3 h 56 min), the top's sign-off run made again with its figures recorded (648204d)
+     - GDS at every level; bank SIGNOFF PASS (release bars pass), tracker OPEN (mutants), top OPEN (levels) after a first run that failed record; every project check passes
+     - bank +0.024, tracker +0.005, top +0.066 ns
+     - 0.000 ns
+     - bank +0.005, tracker +0.008, top +0.006 ns
+     - 0
+     - 0
+     - 2,711 / 5,702 / 2,132 um2
+     - as the first end-to-end run
+     - ``end_to_end_3.rst``; flat timing hold +5.7 ps at FF, setup +27.5 ps at SS
