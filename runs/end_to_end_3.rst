@@ -97,14 +97,25 @@ which is the top's own worst hold path. The ``scan_en`` tree in shift mode reads
 hold +54.1 ps at SS, +35.9 ps at FF. No pin is over the slew limit. The hand-off views read back within
 each level: bank setup +23.8 ps, tracker +4.8 ps, top +66.2 ps at SS.
 
-Not checked in this run
------------------------
-
-The tracker's mutant bar stays unmet (25 of 30, the same survivors), and the top's ``levels`` check with it,
-both listed in ``signoff/pending``. The tracker was not given the release bars, since its run is OPEN.
-
 The top's second run
 --------------------
 
 ``signoff run signoff/dir_top.toml -j 8`` at ``648204d`` on the same databases, with the run's figures in
-``runs/signoff.csv``. It read the pending rows of ``648204d``, which still name the layout of ``52db07b``.
+``runs/signoff.csv``, from 10:30 to 10:54. It read the pending rows of ``648204d``, which still name the
+layout of ``52db07b``.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   SIGNOFF OPEN dir_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The bank's release bars on this run's bank (``signoff run signoff/dir_bank.toml --release``, in a folder of its
+own): ``SIGNOFF PASS dir_bank: 28 passed``.
+
+Not checked in this run
+-----------------------
+
+The tracker's mutant bar stays unmet (25 of 30, the same survivors), and the top's ``levels`` check with it,
+both listed in ``signoff/pending``. The tracker and the top were not given the
+release bars, since their runs are OPEN.
