@@ -111,7 +111,9 @@ layout of ``52db07b``.
    SIGNOFF OPEN dir_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The bank's release bars on this run's bank (``signoff run signoff/dir_bank.toml --release``, in a folder of its
-own): ``SIGNOFF PASS dir_bank: 28 passed``.
+own): ``SIGNOFF PASS dir_bank: 28 passed``. ``make handoff`` was then run again on the second top run's
+report: ``HANDOFF SOURCES PASS`` with the top judged OPEN, ``HANDOFF GDS PASS``, and the generated tables
+unchanged.
 
 Not checked in this run
 -----------------------
