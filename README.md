@@ -23,7 +23,7 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure and c
 | host requests per 1,000 cycles, interleaved, passing both checks | 1,000 | 1,000 | bench `+test=workload`, at every level |
 | miss to M2S request, register stages | at most 12 | 10 | bench `+test=latency` |
 | memory test of 18 SRAMs, core cycles | at most 30,000 | 2,911 (RTL); 2,870 with 18 of 18 passing on the final scan-inserted netlists | bench `+test=mbist`; `make check-mbist`, `doc/mbist_run.inc` |
-| setup at SS, routed, every mode | no negative slack | bank +0.024 ns, tracker +0.005 ns, top +0.066 ns | sign-off runs of release 1.1 |
+| setup at SS, routed, every mode | no negative slack | bank +0.024 ns, tracker +0.005 ns, top +0.066 ns | sign-off runs of release 1.1 (`cd831a8`, `runs/end_to_end_3.rst`) |
 | hold at SS and FF, routed, every mode | no negative slack | bank +0.005 ns, tracker +0.008 ns, top +0.006 ns | as above |
 | `scan_en` tree in shift mode, setup at SS / hold at FF | no negative slack | bank +4,461 / +18.9 ps, tracker +4,429 / +14.1 ps (layout of `52db07b`, `runs/repair_layout.rst`), top flat +3,560 / +35.9 ps (release 1.1) | `make flat-timing` |
 | port skew at the port registers, `core_clk` | at most 0.0588 ns | bank 0.044 ns, tracker 0.039 ns, top 0.020 ns | sign-off runs of release 1.1 |
