@@ -196,12 +196,13 @@ picture-gds-dir_top:
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef" \
 	  -rd blocks="$(PARTITIONS)" -r flow/scripts/gds_picture.py
 
-# tests: the bench at every level, mutants, the reference model, the ring chain bench,
-# dir_bank through placement with its gates, and --early on every level
+# tests: the bench at every level, mutants, the reference model, the ring chain bench, the bank at other
+# way counts, dir_bank through placement with its gates, and --early on every level
 SIGNOFF_J ?= 4
-TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain reset-x-rtl prove-payload-bit ci
+TESTS = bench-dir_top bench-dir_bank bench-dir_tracker coverage mutants model-test ring-chain bank-ways reset-x-rtl \
+  prove-payload-bit ci
 
-.PHONY: test bench coverage mutants model model-test ring-chain reset-x-rtl prove-payload-bit
+.PHONY: test bench coverage mutants model model-test ring-chain bank-ways reset-x-rtl prove-payload-bit
 
 # the two Murphi models, outside CI, each within five minutes
 model:
@@ -237,6 +238,10 @@ ring-chain:
 	  rtl/dir_pkg.sv rtl/dir_ring_node.sv tests/dir_ring_chain_tb.sv --Mdir build/ring_chain >build/ring_chain/build.log 2>&1
 	build/ring_chain/Vdir_ring_chain_tb > build/ring_chain/run.log
 	grep -q "^BENCH PASS$$" build/ring_chain/run.log && ! grep -q "BENCH FAIL" build/ring_chain/run.log
+
+# the bank's memory test at 6, 7 and 8 ways and on a stuck SRAM cell, and a bad input that it must fail
+bank-ways:
+	scripts/bank_ways.sh
 
 # the project's own checks on netlists: scan shift, MBIST on the scan-inserted netlists,
 # four-state reset, SLVT share and flat timing across both levels. Netlists default to the

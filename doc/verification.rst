@@ -42,7 +42,11 @@ Runs
    * - ``+test=evictions``
      - NDR and DRS headers repeated in the next cycle (dropped and counted), then P ways evicted under 24 and then 16 held MemRds, RdOwn and RdShared mixed, some with a parked RdOwn, released from the highest tracker entry down
 
-``tests/dir_ring_chain_tb.sv`` puts two ring nodes in series (``make ring-chain``). The reference model's tests (``make model-test``) and the four-state reset simulation of the RTL (``make reset-x-rtl``) also run in CI. The same simulation runs on the final netlists in ``make checks`` (``make check-reset-x``), the top's netlist with the bank's in its four places and the tracker's. There ``scan_out`` is not checked, because in functional use each bit carries the last flop of its chain, a data register that may have no reset (:doc:`interface`, section Top ports).
+``tests/dir_ring_chain_tb.sv`` puts two ring nodes in series (``make ring-chain``).
+
+``tests/dir_bank_ways_tb.sv`` runs ``dir_bank`` alone at ``WAYS`` = 6, 7 and 8 (``make bank-ways``), because the testbench of ``dir_top`` holds every bank at 8 ways. After the clear that follows reset it runs two memory tests and checks ``mbist_done`` and ``mbist_pass`` against :doc:`interface`. ``mbist_done`` must be low at the edge after the one that samples ``mbist_start``, and the result must hold for the 64 idle cycles that follow. With the project's SRAM model every bit of ``mbist_pass`` must read 1. With the stuck cell of ``tests/cases/fakeram_256x128_stuck_bit.sv`` in every SRAM, the bit of each SRAM must read 0 and a bit with no SRAM behind it (bit 3 at 6 ways) must still read 1. The run at 6 ways is repeated under Icarus, where any unknown value of ``mbist_done``, ``mbist_pass`` or ``clearing`` after reset fails it. As its bad input, the target applies ``tests/cases/bank_unused_pass_bit.sed`` to a copy of ``rtl/dir_bank.sv``, which leaves bit 3 of ``mbist_pass`` unassigned at 6 ways, and fails unless the bench fails on that copy under both simulators. Bit 3 then reads 0 under Verilator and unknown under Icarus. The bench sends no traffic, does not reset the bank or start a test while one runs, and does not read the directory after the clear. Because the stuck cell sits in every SRAM, it also cannot show the results of two SRAMs swapped.
+
+The reference model's tests (``make model-test``) and the four-state reset simulation of the RTL (``make reset-x-rtl``) also run in CI. The same simulation runs on the final netlists in ``make checks`` (``make check-reset-x``), the top's netlist with the bank's in its four places and the tracker's. There ``scan_out`` is not checked, because in functional use each bit carries the last flop of its chain, a data register that may have no reset (:doc:`interface`, section Top ports).
 
 Coverage and mutants
 --------------------

@@ -67,7 +67,7 @@ The tools come with the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the bench at every level, mutants, the reference model's tests, the ring chain bench, the four-state reset check on the RTL, dir_bank through placement with its gates, and `signoff run --early` on every level |
+| `make test` | the test command: the bench at every level, mutants, the reference model's tests, the ring chain bench, the bank's memory test at 6, 7 and 8 ways, the four-state reset check on the RTL, dir_bank through placement with its gates, and `signoff run --early` on every level |
 | `make model` | both Murphi protocol models, outside CI |
 | `make place` | every level through placement, partitions first |
 | `make dir_bank-<stage>` | any flow stage of one level (also `dir_tracker-`, `dir_top-`) |
@@ -86,7 +86,7 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dir_pkg.sv` holds every width and encoding |
 | `sim/` | the project's simulation models of the two SRAM macros |
-| `tb/`, `tests/` | the self-checking testbench of dir_top, the ring chain bench, gate-level benches, reference-model tests and test inputs |
+| `tb/`, `tests/` | the self-checking testbench of dir_top, the ring chain bench, the bank bench at 6 to 8 ways, gate-level benches, reference-model tests and test inputs |
 | `model/` | the Python reference model and the two Murphi models |
 | `constraints/` | SDC for the func, mbist and shift modes of every level |
 | `flow/` | flow settings by level and the hooks for floorplan, grid, scan, clock tree and repair |
