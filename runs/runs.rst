@@ -692,3 +692,14 @@ Area is the standard-cell area without taps and fill, and utilization counts cel
      - 2,711 / 5,702 / 2,132 um2
      - as the first end-to-end run
      - ``end_to_end_3.rst``; flat timing hold +5.7 ps at FF, setup +27.5 ps at SS
+   * - dir_bank
+     - memory test at 6, 7 and 8 ways (``make bank-ways``) and ``make test`` at 0c6e3b5
+     - RTL simulation, and placed in the CI variant
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - not read
+     - ``bank_ways.rst`` (7 bank runs pass and the bad input fails under both simulators, make test 11 passed, 0 failed)

@@ -8,7 +8,7 @@ The strip above is the merged GDS of the top from the release run of `cd831a8` (
 
 ## Status
 
-The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. The figures below are those of release 1.1, one `make signoff` of `cd831a8` from a fresh clone in one go (`runs/end_to_end_3.rst`): the RTL of `3cdcd21`, which judges surplus credit pulses at the edge that samples them and clears the directory when `WINDOW_BASE` changes, shift mode timing `scan_en` at every level, and a top ECO stage that buffers paths into the partitions' input pins to 20 ps of hold. Every project check passed on the final netlists (`make checks`) and in `make handoff`. The top's first sign-off run failed only `record`, because its setup margin moved from the staged layout of `52db07b` (`runs/repair_layout.rst`), and was made again with the run's figures recorded. Release 1.0 (`6b8a067`, `runs/end_to_end_2.rst`) predates these repairs.
+The design is not signed off: the tracker's mutant bar stays open after three attempts, and the top's level check with it. The figures below are those of release 1.1, one `make signoff` of `cd831a8` from a fresh clone in one go (`runs/end_to_end_3.rst`): the RTL of `3cdcd21`, which judges surplus credit pulses at the edge that samples them and clears the directory when `WINDOW_BASE` changes, shift mode timing `scan_en` at every level, and a top ECO stage that buffers paths into the partitions' input pins to 20 ps of hold. Every project check passed on the final netlists (`make checks`) and in `make handoff`. The top's first sign-off run failed only `record`, because its setup margin moved from the staged layout of `52db07b` (`runs/repair_layout.rst`), and was made again with the run's figures recorded. Release 1.0 (`6b8a067`, `runs/end_to_end_2.rst`) predates these repairs. Commits after `cd831a8` change only tests, run records and documents, so these figures stand for them.
 
 | level | verdict | open | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ WAYS is 8, the largest way count that four SRAMs hold. The bank stays about 42% 
 
 The RTL was frozen at commit `7527798`. Two changes followed, each with a reason: at `3aecdf6` a timing report (the tracker's `push_q` drove 81 loads into the enables of the line clock gates, and four kept register copies now share that load), and at `3cdcd21` two specified rules that the design broke (surplus credit pulses were counted when a transfer left one or two edges later, and a change of `WINDOW_BASE` left the old window's entries to answer the new window's lines; `dir_bank` gained a `clear_start` input for the clear). At 53% starting utilization the netlists give a die of 663.552 x 131.76 um (87,430 um2): bank cores of 125.766 x 118.8 um, a tracker core of 104.328 x 95.04 um and a hub as wide as the tracker, in one row with 8.64 um channels and 5.4 um margins.
 
-Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup, hold and slew (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker), the top's netlist names (tied-output buffers and nets apart, `f723e04`), the slew limit at every pin of the top, partition pins and ports included (`04feaa7`), the top's setup and hold (its Vt stage), the top's slew on the extracted wires (its ECO stage, `312dca8`), one `make signoff` from a fresh clone run end to end in one go (`63d2a02`, release 1.0 and release 1.1), the surplus credit pulse and the window base change (`3cdcd21`, each with a bench case that fails before it), the `scan_en` tree timed in shift mode at every level, the tied pins of the top's static crossing entry named alone, the four-state reset check on the final netlists, flat timing across both levels at FF (hold buffers at the partitions' input pins, `52db07b`), one source for the flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, and tracker mutant 6 proved equivalent (`make prove-payload-bit`).
+Closed: the bank's port skew (gate copies in the SRAM channels), the bank's setup, hold and slew (ECO stage and Vt swaps), the tracker's setup, hold, slew and port buffers (register copies of `push_q`, margins in the flow and a Vt-swap ECO), the top's grid (no DRC marker), the top's netlist names (tied-output buffers and nets apart, `f723e04`), the slew limit at every pin of the top, partition pins and ports included (`04feaa7`), the top's setup and hold (its Vt stage), the top's slew on the extracted wires (its ECO stage, `312dca8`), one `make signoff` from a fresh clone run end to end in one go (`63d2a02`, release 1.0 and release 1.1), the surplus credit pulse and the window base change (`3cdcd21`, each with a bench case that fails before it), the `scan_en` tree timed in shift mode at every level, the tied pins of the top's static crossing entry named alone, the four-state reset check on the final netlists, flat timing across both levels at FF (hold buffers at the partitions' input pins, `52db07b`), one source for the flow variants (`signoff/partitions.toml`), the top built on exactly the databases that the partitions' own runs judged, the scan data budgets made to compose across the levels, bench cases for tracker mutants 13 and 28 and for model finding M1, tracker mutant 6 proved equivalent (`make prove-payload-bit`), and the bank's memory test result at 6, 7 and 8 ways, the bit with no SRAM behind it included (`make bank-ways`, `runs/bank_ways.rst`).
 
 Open, each in `signoff/pending`:
 
